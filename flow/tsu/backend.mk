@@ -55,13 +55,21 @@ $(TOP)/6_cts.odb: $(TOP)/capture_slow.stamp
 
 $(TOP)/6_cts.odb: private TOP_ENV += TOP_MODE=capture TOP_CORNER=slow
 
-# Global route, repair, antennas and detailed route
+# Global route, repair, antennas and detailed route, at a thread count of
+# its own. TOP_ROUTE_DIRTY=1 lets a first pass go on to the GDS with the
+# router's markers left, for sign-off to report.
+TOP_ROUTE_CORES ?= 8
+TOP_ROUTE_DIRTY ?= 0
+
 $(TOP)/route.stamp: $(TOP)/6_cts.odb FORCE
 	@$(STAMP) $@ --files $(TOP)/capture_slow.stamp $(TOP_LATE) flow/tsu/route.tcl \
-		--text "$(DONT_USE) | $(TOP_CORES)"
+		--text "$(DONT_USE) | $(TOP_ROUTE_CORES) | $(TOP_ROUTE_DIRTY)"
 
 $(TOP)/7_route.odb: $(TOP)/route.stamp
 	$(call top_stage,7_route,flow/tsu/route.tcl)
+
+$(TOP)/7_route.odb: private TOP_CORES = $(TOP_ROUTE_CORES)
+$(TOP)/7_route.odb: private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES) TOP_ROUTE_DIRTY=$(TOP_ROUTE_DIRTY)
 
 # An ECO on the routed database goes between 7_route.odb and the finish
 # stage: it writes its own database and names it in TOP_ROUTED.

@@ -211,8 +211,16 @@ proc report_top_cell_shares {} {
 
 # Repair hold up to a cap on new buffers. Where the cap stops the repair,
 # the hold that is left stays for sign-off to report, and the flow goes on.
+# The hold-delay cells HB1xp67 to HB4xp67 are free for this repair only (the
+# platform's do-not-use list bars every *xp* cell): an HB4xp67 gives about
+# 37 ps at FF for 0.102 um2, a BUFx2 15 ps for 0.073 um2, and each node-bus
+# input needs about 25 ps at FF once the derates act on the top's latency.
 proc repair_hold_capped { margin percent } {
-  if { [catch { repair_timing -hold -hold_margin $margin -max_buffer_percent $percent -verbose } message] } {
+  set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  set failed [catch { repair_timing -hold -hold_margin $margin -max_buffer_percent $percent -verbose } message]
+  set_dont_use $delay_cells
+  if { $failed } {
     if { ![string match *RSZ-0060* $message] } {
       error $message
     }

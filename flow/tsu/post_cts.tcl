@@ -12,8 +12,12 @@ report_corner_slack {slow fast}
 puts "step: repair setup"
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+# Hold with scan_en low, as sign-off times func. The scan flops' SI checks
+# stay timed, because the Liberty gives them no condition on SE.
 puts "step: repair hold"
+set_case_analysis 0 [get_ports scan_en]
 repair_hold_capped 8 40
+unset_case_analysis [get_ports scan_en]
 
 # A repair buffer over a tile must reach the nearest band, up to half a tile away
 puts "step: detailed placement"

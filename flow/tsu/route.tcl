@@ -19,7 +19,8 @@ puts "step: global route"
 pin_access
 # Let a small overflow through to the detailed router, which stops the stage
 # if it cannot clear it
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose -allow_congestion
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose -allow_congestion \
+  -congestion_iterations 20
 estimate_parasitics -global_routing
 report_corner_slack {slow fast}
 
@@ -70,16 +71,33 @@ set file [open $drc_report r]
 set markers [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 puts "step: $markers router violations"
-if { $markers > 0 } {
-  error "$markers violations after detailed routing, see $drc_report"
-}
 set antenna_violations [check_antennas -report_file $build_dir/reports/antenna_detail.rpt]
+set routed [design_is_routed]
+
+# A first pass may go on to the GDS with markers, antenna breaks or opens
+# left (TOP_ROUTE_DIRTY=1), so that sign-off reports them; it writes them
+# to reports/route_left.txt. Otherwise the stage stops on any of them.
+set left {}
+if { $markers > 0 } {
+  lappend left "$markers violations after detailed routing, see $drc_report"
+}
 if { $antenna_violations > 0 } {
-  error "$antenna_violations nets break the antenna rules after detailed routing"
+  lappend left "$antenna_violations nets break the antenna rules after detailed routing"
 }
-if { ![design_is_routed] } {
-  error "nets left unrouted"
+if { !$routed } {
+  lappend left "nets left unrouted"
 }
-puts "step: every net is routed"
+set file [open $build_dir/reports/route_left.txt w]
+puts $file [expr { [llength $left] ? [join $left "\n"] : "none" }]
+close $file
+if { [llength $left] > 0 } {
+  if { [info exists ::env(TOP_ROUTE_DIRTY)] && $::env(TOP_ROUTE_DIRTY) eq "1" } {
+    puts "step: going on with [join $left {; }] (TOP_ROUTE_DIRTY=1)"
+  } else {
+    error [join $left "; "]
+  }
+} else {
+  puts "step: every net is routed"
+}
 
 save_stage 7_route
