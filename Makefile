@@ -319,8 +319,8 @@ SIGNOFF_JOBS ?= 12
 
 .PHONY: ci-function
 ci-function:
-	signoff run signoff/tsu.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/tsu_function
-	signoff run signoff/tsu_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/tsu_tile_function
+	signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/tsu_function
+	signoff run signoff/tsu_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/tsu_tile_function
 
 # Sign-off's early checks of the top's synthesized netlist
 .PHONY: ci-early-top
