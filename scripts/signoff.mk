@@ -43,6 +43,15 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL ($$failed )"; exit 1; fi; \
 	echo "own-checks: PASS"
 
+# Chain map of the top's final database. Each tile chain is a row that
+# names the tile pins it passes through.
+$(TOP_BUILD)/final_chain_map.csv: $(TOP_BUILD)/final.odb flow/common/chain_map.tcl flow/common/scan_trace.tcl
+	@mkdir -p $(OWN)/logs
+	@echo "own check chain_map_tsu"
+	@$(TOP_ENV) BUILD_DIR=$(TOP_BUILD) CHAIN_STAGE=final $(OWN_OPENROAD) flow/common/chain_map.tcl \
+		> $(OWN)/logs/chain_map_tsu.log 2>&1 || { tail -n 20 $(OWN)/logs/chain_map_tsu.log; exit 1; }
+	@grep '^step' $(OWN)/logs/chain_map_tsu.log
+
 # Chain map per phase, for the top
 $(PHASE_MAPS) &: $(TOP_CHAIN_MAP) $(TILE_CHAIN_MAP) scripts/write_phase_maps.tcl scripts/chain_map_read.tcl
 	$(call own_check,write_phase_maps,tclsh scripts/write_phase_maps.tcl $(TOP_CHAIN_MAP) $(TILE_CHAIN_MAP) $(OWN)/chain_maps)
@@ -106,7 +115,7 @@ own-flat-timing:
 	@failed=""; \
 	for run in $(FLAT_RUNS); do \
 		mode=$${run%/*}; corner=$${run#*/}; \
-		MODE=$$mode CORNER=$$corner \
+		MODE=$$mode CORNER=$$corner FLAT_TIMING_TEST_WITHOUT_TOP_SPEF= \
 		TOP_NETLIST=$(SIGNOFF_BUILD)/tsu/layout/final.v TILE_NETLIST=$(SIGNOFF_BUILD)/tsu_tile/layout/final.v \
 		TOP_SPEF_DIR=$(SIGNOFF_BUILD)/tsu/parasitics TILE_SPEF_DIR=$(SIGNOFF_BUILD)/tsu_tile/parasitics \
 		sta -no_init -exit -threads $(OWN_THREADS) scripts/flat_timing.tcl > $(OWN)/logs/flat_timing_$${mode}_$${corner}.log 2>&1 || true; \
@@ -150,11 +159,13 @@ own-checks-bad: $(OWN)/tsu_tile_placed.v
 	expect_fail hold_buffers env LEVEL=hold_heavy DESIGN=tests/cases/hold_heavy.v $(OWN_OPENROAD) scripts/check_hold_buffers.tcl; \
 	expect_fail chains tclsh scripts/check_chains.tcl tsu_tile tests/cases/chain_map_unbalanced.csv; \
 	expect_fail phase_maps tclsh scripts/write_phase_maps.tcl tests/cases/chain_map_repeated.csv $(TILE_BUILD)/chain_map.csv $(OWN)/bad/phase_maps; \
+	expect_fail phase_map_ports tclsh scripts/write_phase_maps.tcl tests/cases/chain_map_tile_chain_twice.csv \
+		$(TILE_BUILD)/chain_map.csv $(OWN)/bad/phase_map_ports; \
 	expect_fail utilization env LEVEL=tsu_tile SCAN_DESIGN=$(TILE_BUILD)/4_scan.odb DESIGN=tests/cases/tile_core_large.def \
 		$(OWN_OPENROAD) scripts/check_utilization.tcl; \
 	expect_fail channels env LEVEL=tsu DESIGN=tests/cases/top_wide_channel.def EXTRA_LEF=tests/cases/tsu_tile_outline.lef \
 		$(OWN_OPENROAD) scripts/check_channels.tcl; \
-	expect_fail flat_timing env MODE=func CORNER=slow TOP_SPEF_DIR=tests/cases/no_parasitics \
-		sta -no_init -exit scripts/flat_timing.tcl; \
+	expect_fail flat_timing env MODE=func CORNER=slow TOP_SPEF_DIR=tests/cases/no_parasitics FLAT_TIMING_TEST_WITHOUT_TOP_SPEF= \
+		sta -no_init -exit -threads $(OWN_THREADS) scripts/flat_timing.tcl; \
 	if [ -n "$$failed" ]; then echo "own-checks-bad: FAIL ($$failed )"; exit 1; fi; \
 	echo "own-checks-bad: PASS, every check failed on its bad input"
