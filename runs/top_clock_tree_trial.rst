@@ -77,3 +77,45 @@ and ``signoff`` on the top. The next changes to try are a
 shallower clock tree in the tile, which shortens the top's latency with it,
 admitting the hold-delay cells at the top, and a ``func`` hold repair that
 leaves the scan inputs to the shift sessions.
+
+Fourth trial: hold-delay cells
+------------------------------
+
+Commit a560bb4 frees the hold-delay cells HB1xp67 to HB4xp67 for the hold
+repairs of the top, and only there (the platform's do-not-use list bars
+every ``*xp*`` cell). At FF an HB4xp67 gives about 37 ps for 0.102 um2,
+where a BUFx2 gives 15 ps for 0.073 um2. The func hold repair also runs
+with ``scan_en`` held low, as sign-off times ``func``; the scan flops' SI
+checks stay timed, since the Liberty gives them no condition on SE. The
+trial reran the repair and the four test-mode sessions on the clock tree of
+the main build (stages run by hand with the make recipes' settings, 4
+threads), by stage::
+
+   6_2_repair        setup +14.2 ps, hold -56.1 ps at SS, -55.7 ps at FF; 6,830 hold buffers, 13.86% of 5,030.2 um2
+   6_3 shift FF      hold +8.2 ps
+   6_4 shift SS      hold +28.6 ps
+   6_5 capture FF    hold +7.6 ps, boundary offsets 11.0 to 18.4 ps
+   6_6 capture SS    setup +104.9 ps, hold +10.3 ps, boundary offsets 9.2 to 37.7 ps
+   after all         32,051 cells, 5,078.3 um2, 7,285 hold buffers (14.62%), no SLVT
+
+=====================================  ==============  ==============
+figure                                 third trial     fourth trial
+=====================================  ==============  ==============
+hold buffers after every session       15,847          7,285
+share of the top's cell area           21.04%          14.62%
+func setup after repair, SS            +3.7 ps         +14.2 ps
+func hold after repair, SS / FF        -20.2 / -64.4   -56.1 / -55.7
+=====================================  ==============  ==============
+
+Of the 5,418 hold misses at FF before repair, about 3,000 are node-bus
+inputs (worst -33 ps), 945 are tile ``spill_data`` outputs into the top's
+relays (worst -41 ps) and 650 are scan inputs of the top's flops (worst
+-104 ps). The func repair's last misses are on the scan inputs of the
+ring reset copies. Hold-buffer area stays over the limit of 8%, and the
+capture phases' skew through the hierarchy (up to 108.2 ps) and column 3's
+capture offset at SS (37.7 ps) stay over theirs.
+
+The route stage on this database (8 threads, ``TOP_ROUTE_DIRTY=1``) ended
+global route with 659 overflows (M4 194, M5 162, M6 143, M7 152) and read
+setup of -695.3 ps at SS before its repair, -85.6 ps after it, the worst
+endpoint a tile's ``scan_in`` pin timed in ``func``.
