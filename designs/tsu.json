@@ -80,7 +80,8 @@
       "+test=backpressure +seed=3",
       "+test=ring +seed=4",
       "+test=reset +seed=5",
-      "+test=shift +seed=6"
+      "+test=shift +seed=6",
+      "+test=shift_power +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,8 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top placement, first trial`_          top     global rt   -1,010    --        --       266,997   --     --
 `Top placement on the fixed RTL`_      top     global rt   -4.7      -4.7      +25.5    181       --     4,052
 `Top clock tree, first trials`_        top     clock tree  -74.3     -891.1    -104.5   --        --     --
+`Top clock tree, fourth trial`_        top     repair      +14.2     0.0       -56.1    659       --     5,078
+`Tile IR drop in scan shift`_          tile    sign-off    --        --        --       --        --     --
 `Bench mutants`_                       both    bench       --        --        --       --        --     --
 =====================================  ======  ==========  ========  ========  =======  ========  =====  ==========
 
@@ -31,4 +33,6 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 .. _Top placement, first trial: top_placement_trial.rst
 .. _Top placement on the fixed RTL: top_placement_floorplan.rst
 .. _Top clock tree, first trials: top_clock_tree_trial.rst
+.. _Top clock tree, fourth trial: top_clock_tree_trial.rst#fourth-trial-hold-delay-cells
+.. _Tile IR drop in scan shift: tile_shift_ir.rst
 .. _Bench mutants: bench_mutants.rst

@@ -1492,6 +1492,121 @@ module tsu_tb;
     log_flits = 0;
   endtask
 
+  // Land a fill while the push stage waits for spill credits. Slot 0 drains
+  // to an empty stack with its read answered but held in the L1. With the
+  // credits frozen, slot 1 spills until one of its pushes stalls, and an
+  // answer for slot 2 then waits in the skid buffer, so node_ready stays low
+  // for the whole stall. The fill must not wait for the stall to end, so
+  // slot 0 requests again while the credits are still frozen.
+  task automatic case_fill_during_stall();
+    int unsigned accepted;
+    int unsigned released;
+    int unsigned request_cycle;
+    int ready_low;
+    int rounds;
+    int r;
+    bit seen;
+    bit stalled;
+    bit ready_rose;
+    request_record_t record;
+    note("case fill_during_stall: a fill for an empty ray while the push stage stalls on spill credits");
+    r = ray_index(0, 0);
+    manual_tile[0] = 1;
+    ring_write(0, REG_REFILL_THRESHOLD, 16'h0006);
+    wait_cycles(120);
+    log_flits = 1;
+    spill_log.delete();
+    fill_log.delete();
+    request_log[0].delete();
+
+    // Send slot 0's read and keep its fill in the L1
+    ray_to_held_read(0, 0);
+    seen = 0;
+    for (int waited = 0; waited < 500 && !seen; waited++) begin
+      @(posedge clk);
+      foreach (spill_log[index]) begin
+        if (spill_log[index].flit.tile == 3'd0 && spill_log[index].flit.slot == 4'd0 &&
+            spill_log[index].flit.kind == KIND_READ) seen = 1;
+      end
+    end
+    if (!seen) fail("fill during stall: tile 0 sent no refill read for slot 0");
+    wait_cycles(l1_latency_max + 4);
+
+    // Pop slot 0 down to an empty stack
+    for (int step = 0; step < 7; step++) begin
+      send_node(0, spread_node(0, 0, 0, 0), accepted);
+      if (step < 6) wait_request(0, record);
+    end
+    wait_cycles(20);
+    if (request_log[0].size() != 0) fail("fill during stall: slot 0 requested with an empty stack");
+
+    // Start slots 1 and 2 at count 7
+    send_node(0, spread_node(0, 1, 1, 8), accepted);
+    wait_request(0, record);
+    send_node(0, spread_node(0, 2, 1, 8), accepted);
+    wait_request(0, record);
+
+    // Spill slot 1 with no credits returned until a push stalls
+    credit_freeze = 1;
+    stalled = 0;
+    rounds = 0;
+    while (!stalled && rounds < 12) begin
+      rounds++;
+      send_node(0, spread_node(0, 1, 0, 8), accepted);
+      script_accept_cycle[0].delete();
+      node_script[0].push_back('{node: spread_node(0, 2, 0, 0), at_cycle: accepted + 6});
+      wait_accept(0, accepted);
+      ready_low = 0;
+      for (int step = 0; step < 30; step++) begin
+        @(posedge clk);
+        if (!node_ready[0]) ready_low++;
+      end
+      if (ready_low == 30) begin
+        stalled = 1;
+      end else begin
+        while (request_log[0].size() < 2) @(posedge clk);
+        request_log[0].delete();
+      end
+    end
+    note($sformatf("tile 0 stalled after %0d spilling answers to slot 1", rounds));
+    if (!stalled) fail("fill during stall: the push stage never stalled with the spill credits frozen");
+
+    // Release the fill and wait for slot 0's request, with node_ready low
+    // and no credit returned throughout
+    released = cycle;
+    fill_release_cycle[r] = released;
+    request_cycle = 0;
+    ready_rose = 0;
+    for (int waited = 0; waited < 80 && request_cycle == 0; waited++) begin
+      @(posedge clk);
+      if (node_ready[0]) ready_rose = 1;
+      foreach (request_log[0][index]) begin
+        if (request_log[0][index].slot == 4'd0 && request_cycle == 0) request_cycle = request_log[0][index].cycle;
+      end
+    end
+    note($sformatf("fill released in cycle %0d, slot 0 requested in cycle %0d", released, request_cycle));
+    if (ready_rose) fail("fill during stall: the stall ended with the spill credits frozen");
+    if (request_cycle == 0) fail("fill during stall: slot 0 gave no request while the push stage stalled, so its fill waited for the stall");
+
+    // Return the credits and finish every ray
+    credit_freeze = 0;
+    fill_hold[r] = 0;
+    rays_finished[0] = 0;
+    for (int slot = 0; slot < 3; slot++) begin
+      automatic int ray = slot;
+      fork
+        begin
+          answer_until_retired(0, ray);
+          rays_finished[0]++;
+        end
+      join_none
+    end
+    while (rays_finished[0] != 3) @(posedge clk);
+    ring_write(0, REG_REFILL_THRESHOLD, 16'h0004);
+    manual_tile[0] = 0;
+    log_flits = 0;
+  endtask
+
   task automatic test_directed();
     power_on();
     case_node_rules();
@@ -1506,6 +1621,7 @@ module tsu_tb;
     case_fill_buffers_full();
     case_read_after_spills();
     case_read_meets_spills();
+    case_fill_during_stall();
     case_spill_stall();
     case_core_reset_link();
     case_reset_waiting_slots();
@@ -2025,6 +2141,24 @@ module tsu_tb;
     finish_run(6000);
   endtask
 
+  // Long shift with random fill, the power workload of scan shift. Little
+  // functional clocking comes before or after it, so that the phases' period
+  // is the run's usual one.
+  task automatic test_shift_power();
+    power_on();
+    scan_enter();
+    note("scan: long shift with random fill");
+    $display("FIGURE shift_start_ns %0.1f", $realtime);
+    test_clk_edges(6 + 4 * 2500);
+    $display("FIGURE shift_end_ns %0.1f", $realtime);
+    set_scan_en(0);
+    test_clk_edges(1);
+    test_clk_edges(1);
+    scan_exit();
+    recover();
+    finish_run(6000);
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
@@ -2059,6 +2193,7 @@ module tsu_tb;
       "ring":          begin watchdog_ns = 80000.0; test_ring(); end
       "reset":         begin watchdog_ns = 80000.0; test_reset(); end
       "shift":         begin watchdog_ns = 40000.0; test_shift(); end
+      "shift_power":   begin watchdog_ns = 40000.0; test_shift_power(); end
       default: begin
         fail($sformatf("no run named %s", test_name));
         $display("BENCH FAIL");
