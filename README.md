@@ -25,32 +25,38 @@ is recorded in `runs/`, and each figure below names its run and commit.
   `make tile-gds tile-views NUM_CORES=6` at commit a87ce15, whose
   routed-database ECO stage cleared the first run's setup, hold and
   clock-slew misses. `signoff/pending` is empty.
-- **Top: placed, not routed.** The top's placement at SS is within 5% of
-  the period (-5.6 ps on one scan output in `build/tsu`, -4.7 ps in the
-  recorded trial), after the retire merge tree, the row relays and a
-  reworked floorplan. Its global route still overflows (181 in the
-  recorded trial, 315 with the signed-off tile's views, review finding
-  D7). After the clock tree, func repair meets setup (+3.7 ps, estimated parasitics; not yet timed after the test-mode hold repair), but its hold
-  repair stops at its buffer cap with hold still missed, hold buffers take
-  21% of its area against 8%, and boundary offsets reach 37.7 ps against
-  25 (see `runs/`). The top has no routed database, GDS or `signoff run`
-  yet. The top-level scan shift simulation, flat timing, boundary skew and
-  the top's own checks have not run.
-- RTL freeze is not declared.
+- **Top: routing, not signed off.** The top's placement at SS is within
+  5% of the period (-4.7 ps in the recorded trial, commit 863f10f). With
+  the hold-delay cells freed for its hold repair (commit a560bb4), the
+  clock tree and repair stages end with setup met (+14.2 ps at SS after
+  the func repair, estimated parasitics) and 7,285 hold buffers, 14.6% of
+  the top's cell area against 8%; func hold is still -56 ps, capture-phase
+  skew through the hierarchy reaches 108.2 ps against 100, and one
+  column's capture offset 37.7 ps against 25 (run record "Top clock tree
+  and repair, first trials", fourth trial). Its first route pass ended
+  global route with 659 overflows and -85.6 ps of setup after repair, on
+  the scan inputs of the tiles. The top has no GDS or `signoff run` yet;
+  the top-level scan shift, flat timing, boundary skew and the top's own
+  checks have not run on a final top.
+- **RTL freeze: declared** at commit 24826bd, with the tile outline that
+  54% utilization gives: die 89.802 x 89.640 um (8,049.9 um2), core
+  88.722 x 88.560 um (specification, "RTL freeze"). A later RTL change
+  needs a reason from a report, a review finding or a failing test.
 
 | item | state |
 |---|---|
 | Specification, interface, spill and refill protocol, review table | written (`doc/`) |
 | Murphi models of the spill link and the tile pipeline | pass at reduced sizes (`make model`, outside CI) |
-| RTL, both levels, `RAYS` = 7 | bench, coverage (100%) and mutants (30 of 30, 19 of 20 control) pass; survivors (top 97, tile 5 and 19) listed in `runs/` |
+| RTL, both levels, `RAYS` = 7 | bench, coverage (100%) and mutants pass; survivors top 97 and tile 5 listed in `runs/` |
 | Constraints in `func`, `shift`, `capture`, both levels | written; both levels' early sign-off passes |
 | Tile: synthesis to GDS, timing ECO, LEF and Liberty at three corners | done |
 | Tile: `signoff run` | SIGNOFF PASS |
-| Top: synthesis, floorplan, grid, placement, global route | placed within 5%; global route overflows by 181 to 315 |
-| Top: clock tree, repair, route, finish | stages written (`flow/tsu`); clock tree and repair do not converge yet |
+| Top: synthesis, floorplan, grid, placement, global route | placed within 5%; global route overflows by 181 to 659 |
+| Top: clock tree, repair, route, finish | clock tree and repair run, hold and hold-buffer area missed; first route pass under way |
 | Top: GDS, `signoff run` | not reached |
-| Own checks (`make own-checks`) | tile's pass; the top's need the top's final views |
-| RTL freeze | not declared |
+| Own checks (`make own-checks`) | tile's pass; top chain maps and flat timing reworked, not yet run on a final top |
+| RTL freeze | declared at 24826bd, tile die 89.802 x 89.640 um |
+| IR drop in scan shift | configurations `signoff/tsu_shift_ir.toml` and `signoff/tsu_tile_shift_ir.toml`, on the bench run `shift_power` |
 
 ## Targets and results
 
@@ -66,14 +72,14 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | tile utilization | 54% | 54.12% at the floorplan | Tile sign-off after the ECO, a87ce15 |
 | tile outline | square to 1.2:1 | 89.802 x 89.640 um | Tile sign-off after the ECO, a87ce15 |
 | SLVT share | <= 25% per level | tile 0%; top 0% at synthesis | Tile sign-off after the ECO, a87ce15 |
-| hold buffers | < 8% of cell area | tile 3.8%; top 21.0% after the tree and repair in `build/tsu` | Tile ECO, a87ce15; Top clock tree, first trials, 7914bac |
+| hold buffers | < 8% of cell area | tile 3.8%; top 14.6% after the tree and repair (estimated) | Tile ECO, a87ce15; Top clock tree, fourth trial, a560bb4 |
 | clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top trial 104 ps at SS | Tile sign-off after the ECO, a87ce15; Top clock tree, first trials, 24ae22e |
 | boundary offset | tile 0 to 25 ps before the top | 9.2 to 37.7 ps after repair (estimated) | Top clock tree, first trials, 7914bac |
 | clock-pin slew at TT | <= 60 ps | tile 51.2 ps | Tile sign-off after the ECO, a87ce15 |
-| static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22%; top not run | Tile sign-off after the ECO, a87ce15 |
+| static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.68 mW; top not run | Tile sign-off after the ECO, a87ce15; Tile IR drop in scan shift, bf65bbd |
 | scan chains | <= 800 flops, 5% balance in a tile | tile 8 of 735 or 736, top 9 of 789 or 790 | Tile placement at seven rays; Top placement on the fixed RTL, 863f10f |
 | top outline and channels | bands and channels <= 10 um | 401.6 x 207.4 um, widest band 9.99 um | Top placement on the fixed RTL, 863f10f |
-| top global route | no overflow | 181 in trial E; 315 in `build/tsu` with the signed-off tile's views | Top placement on the fixed RTL, 863f10f and 3bf3224 |
+| top global route | no overflow | 181 in trial E at placement; 659 in the route stage after the tree and repair | Top placement on the fixed RTL, 863f10f; Top clock tree, fourth trial, a560bb4 |
 
 ## Using the repository
 
@@ -85,7 +91,7 @@ Murphi models need the Debian package `rumur`.
 
 | command | what it does | time (6 threads) |
 |---|---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 12.5 min (clean checkout of commit 4d4b9a5, empty HOME) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 12.5 min (clean checkout of commit 4d4b9a5, empty HOME) |
 | `make tile-place` | tile synthesis to a placed, scan-stitched database | 4 min |
 | `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 50 min |
 | `make top-place`, `make top-grt` | top synthesis, floorplan, grid, placement, global route | 45 min (4 threads) |
