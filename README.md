@@ -91,7 +91,7 @@ Murphi models need the Debian package `rumur`.
 
 | command | what it does | time (6 threads) |
 |---|---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 12.5 min (clean checkout of commit 4d4b9a5, empty HOME) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 17 min (clean checkout of commit c9c22af, empty HOME, `SIGNOFF_JOBS=8` beside a route run) |
 | `make tile-place` | tile synthesis to a placed, scan-stitched database | 4 min |
 | `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 50 min |
 | `make top-place`, `make top-grt` | top synthesis, floorplan, grid, placement, global route | 45 min (4 threads) |
