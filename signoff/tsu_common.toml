@@ -1,6 +1,8 @@
 # tsu sign-off settings, with the locked limits and the bump feed points
 include = ["signoff/tsu.limits.toml", "flow/tsu/bumps.toml"]
 design = "designs/tsu.json"
+# The top holds eight tiles flat in its GDS and netlist: triple every tool's time-out
+patience = 3
 
 [files]
 synth = "build/tsu/synth.v"

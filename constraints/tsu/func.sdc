@@ -37,6 +37,7 @@ source $constraints/request_ports.sdc
 source $constraints/link_ports.sdc
 source $constraints/ring_ports.sdc
 source $constraints/reset_ports.sdc
+source $constraints/ring_crossings.sdc
 
 # The scan ports carry nothing in functional mode. They take the south-edge budget against clk,
 # so that no path is left untimed.

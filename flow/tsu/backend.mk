@@ -88,6 +88,12 @@ $(TOP)/final.odb: private TOP_ENV += TOP_ROUTED=$(TOP_ROUTED) TILE_GDS=$(TILE_GD
 $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb
 	@test -s $@ || { echo "missing $@ after the finish stage"; exit 1; }
 
+$(TOP)/final.png: $(TOP)/final.odb flow/common/image.tcl
+	@echo "stage tsu image: $@"
+	@$(TOP_ENV) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+		flow/common/image.tcl > $(TOP)/logs/final_image.log 2>&1 || \
+		{ tail -n 20 $(TOP)/logs/final_image.log; exit 1; }
+
 # Timing on the extracted database, one session for each mode and corner
 TOP_TIMING := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(TOP)/final_timing_$(mode)_$(corner).txt))
 
@@ -99,4 +105,4 @@ $(TOP_TIMING): private TOP_ENV += TOP_MODE=$(word 1,$(subst _, ,$*)) TOP_CORNER=
 .PHONY: top-cts top-route top-gds
 top-cts: $(TOP)/6_cts.odb
 top-route: $(TOP)/7_route.odb
-top-gds: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP_TIMING)
+top-gds: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP_TIMING) $(TOP)/final.png

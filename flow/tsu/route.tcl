@@ -24,19 +24,13 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose 
 estimate_parasitics -global_routing
 report_corner_slack {slow fast}
 
-# Repair on global route wires, then route the moved cells again. A repair
-# buffer over a tile must reach the nearest band, up to half a tile away.
-puts "step: repair on global route parasitics"
-repair_design
-repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_hold_capped 5 10
-global_route -start_incremental
-detailed_placement -max_displacement {50 50}
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
-check_placement -verbose
-estimate_parasitics -global_routing
+# No repair here. In a trial, repair on these wires (225 buffers for slew,
+# setup with 41 buffers and 830 resized cells, then 1,836 hold buffers) and
+# legalizing the result moved 34,055 cells by 53,561 um in all, raised HPWL
+# by 16%, and the next global route overflowed by 79,815 with the column 0
+# clock 210 ps late. Timing misses are left to an ECO stage on the routed
+# database.
 report_boundary_offsets {slow fast}
-report_corner_slack {slow fast}
 report_top_cell_shares
 save_stage 7_1_global_route
 
