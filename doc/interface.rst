@@ -314,6 +314,18 @@ node and retire of one slot           A slot retires only with no request
 spilling push and a due refill read   The push captures the free spill
 of one tile                           record. The next free record goes to
                                       the read, ahead of later spills.
+refill reads of several rays of one   Round robin by slot. A read waits while
+tile                                  its ray meets the read rule of Stack,
+                                      spill and refill rules and has no node
+                                      in the pipeline. The free spill record
+                                      goes to the lowest waiting slot above
+                                      the slot of the tile's last read, or
+                                      else to the lowest waiting slot. After a
+                                      core reset the lowest waiting slot goes
+                                      first. A read that keeps waiting is
+                                      therefore passed by at most one read of
+                                      each other ray of its tile, ``RAYS`` - 1
+                                      in all.
 pops of several ready rays            one ray a cycle, round robin, order
                                       free
 retires of several tiles              at most one a cycle, through a tree

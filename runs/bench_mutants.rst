@@ -41,8 +41,8 @@ sort stage that the plan keeps room for, needs them updated.
 
 The tile's draw (``signoff run signoff/tsu_tile.toml --only
 lock,design,bench,mutants -j 6``, same bench) passed with two survivors, 5
-and 19. A new directed case, ``fill_during_stall``, now catches 19, and 5 is
-listed below with its reason.
+and 19. A new directed case, ``fill_during_stall``, now catches 19, and a
+second one, ``read_order``, catches 5.
 
 ======== ==============================================  ==========================================
 mutant   change                                          now
@@ -50,8 +50,9 @@ mutant   change                                          now
 19       the lane rotator's ``stall`` stuck at 0 in the  caught by ``fill_during_stall``: a fill
          spill engine's ``push_write``                   for an empty ray lands while the push
                                                          stage waits for spill credits
-5        bit 1 of the refill read arbiter's priority     survives
-         mask inverted (``round_robin_arbiter``)
+5        bit 1 of the refill read arbiter's priority     caught by ``read_order``: reads of every
+         mask inverted (``round_robin_arbiter``)         slot of tile 0 wait for the spill record
+                                                         together and must leave round robin
 ======== ==============================================  ==========================================
 
 The earlier reading of 19 was wrong. The mutated net is the spill engine's
@@ -68,20 +69,36 @@ low. The fill is then released and slot 0 must request again before any
 credit returns. The design requests 10 cycles after the release, and the
 case checks that ``node_ready`` stays low throughout.
 
-Mutant 5 is not equivalent, but it breaks no stated rule. It changes only
-which waiting ray's refill read takes the free spill record next. A scratch
-run on a copy of the bench kept reads of slots 0, 1 and 2 of tile 0 waiting
-for the one record after a core reset, with one spill credit every 100
-cycles. The design sent them in slot order 0, 1, 2 and the mutant in order
-0, 2, 1. The interface gives no order between the refill reads of several
-rays of one tile (its table of requests that meet has no row for them), and
-the mutant still gives the free record to one of the waiting reads. After every grant other than one to slot
-0, the mutant puts slot 1 ahead of the slots above the last grant. A read
-can then be passed by more than the ``RAYS`` - 1 reads of other rays that
-round robin allows, but only when slot 1 wants a read again within two
-records, and no run was built to reach that. A test needs the interface to state the
-order (round robin by slot) or a bound on how many reads of other rays may
-pass a waiting one. Until then the mutant stays listed here.
+Mutant 5 changes only which waiting ray's refill read takes the free spill
+record next. The interface gave no order between the refill reads of
+several rays of one tile, so no test could fail. In the RTL a ray asks for a
+read while it meets the read rule and has no node in the pipeline, and the
+spill engine's ``round_robin_arbiter`` grants one request whenever the
+record is free and no spill is captured in that cycle. The grant goes to the
+lowest asking slot above the last grant, else to the lowest, and only a
+grant moves the arbiter on. The TSU interface (section Meeting on one
+resource) now states this order and the bound that follows from it: a read
+that keeps waiting is passed by at most one read of each other ray of its
+tile.
+
+The mutant drops slot 1 from the mask after a grant to slot 0 and puts it
+ahead of the higher slots after any other grant. A scratch run with reads
+of slots 0, 1 and 2 waiting after a core reset saw the first half (order 0,
+2, 1). When every slot waits once, the mutant stays within the bound but
+breaks the order from every starting point, so the new case checks the
+order itself.
+
+``read_order`` brings every slot of tile 0 to 6 entries with 2 spilled and
+its request unanswered while ``REFILL_THRESHOLD`` is 4, then writes 6. All
+seven rays meet the read rule in the cycle in which the core takes the new
+threshold and wait for the record together. A fill brings its ray to 8
+entries, so no ray reads twice. The L1 model follows each tile's last read
+on the link since the last core reset and, for the reads that a case marks
+as waiting, checks each read against the rule. Tile 7 runs the same case
+with slots 0, 2, 3 and 5, so that its order skips idle slots and wraps. The
+case takes about 490 cycles. After a last read for slot 1, the design sent
+tile 0's reads for slots 2, 3, 4, 5, 6, 0, 1 and the mutant for slots 1, 2,
+3, 4, 5, 6, 0.
 
 Both draws were run again with the new case, ``signoff run
 signoff/tsu_tile.toml --only bench,mutants -j 6`` and ``signoff run
@@ -105,3 +122,28 @@ The case counts on the L1 model's 15 spill credits and the top's spill
 buffers running out within 12 spilling answers (6 are needed today). It
 fails, rather than passes, if the push stage never stalls. The bench's
 runs take 5.1 s of simulation at tile level.
+
+The tile's draw was then run twice, ``signoff run signoff/tsu_tile.toml
+--only lock,design,bench,mutants -j 4``, on commit 977163f and with
+``read_order``. Both pass their bars, and the second leaves no survivor:
+
+===================  =========  ==========
+draw                 before     after
+===================  =========  ==========
+tile, all modules    29 of 30   30 of 30
+tile, control logic  20 of 20   20 of 20
+===================  =========  ==========
+
+One further mutant was proved equivalent and replaced in both draws. The
+failing line is the same in the draw and on a scratch copy of the RTL with
+the mutation applied by hand::
+
+   cycle 18106: ERROR read order: tile 0 sent a read for slot 1 after one for slot 1 while slots 0 1 2 3 4 5 6 waited, expected slot 2
+
+The case fails, rather than passes, if a ray has not spilled exactly 2
+entries or sends its read before the threshold is raised, or if a read is
+missing. It counts on the threshold reaching every ray of the tile in one
+cycle. The top's bench runs the case too and passes with it (``signoff run
+signoff/tsu.toml --only lock,design,bench -j 3``); the top's mutant draw
+was not run again. The nine runs took 9.8 s of wall time in the tile's
+draw, on a machine shared with a layout run.

@@ -51,6 +51,9 @@ module tsu_l1_model
   int            fill_credits = 0;
   int unsigned   last_credit = 0;
 
+  // Slot of each tile's last refill read, -1 after a core reset
+  int            last_read_slot [TILES];
+
   // Reset tracking
   bit            in_reset = 1;
   bit            disabled = 0;
@@ -96,6 +99,36 @@ module tsu_l1_model
     credit_sent_last = 0;
     hold_cycles = 0;
     fill_credits = 0;
+    for (int t = 0; t < TILES; t++) begin
+      last_read_slot[t] = -1;
+      reads_waiting[t] = '0;
+    end
+  endfunction
+
+  function automatic string slot_list(logic [SLOTS-1:0] slots);
+    string text;
+    text = "";
+    for (int slot = 0; slot < SLOTS; slot++) if (slots[slot]) text = {text, $sformatf(" %0d", slot)};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  // Reads that wait together leave round robin by slot. The next one is the
+  // lowest waiting slot above the tile's last read, else the lowest.
+  function automatic void check_read_order(flit_t flit);
+    int expected;
+    if (reads_waiting[flit.tile] != '0) begin
+      expected = -1;
+      for (int slot = SLOTS - 1; slot > last_read_slot[flit.tile]; slot--) if (reads_waiting[flit.tile][slot]) expected = slot;
+      if (expected < 0) begin
+        for (int slot = SLOTS - 1; slot >= 0; slot--) if (reads_waiting[flit.tile][slot]) expected = slot;
+      end
+      if (int'(flit.slot) != expected) begin
+        fail($sformatf("read order: tile %0d sent a read for slot %0d after one for slot %0d while slots%s waited, expected slot %0d",
+                       flit.tile, flit.slot, last_read_slot[flit.tile], slot_list(reads_waiting[flit.tile]), expected));
+      end
+      reads_waiting[flit.tile][flit.slot] = 1'b0;
+    end
+    last_read_slot[flit.tile] = flit.slot;
   endfunction
 
   // Check a flit as it arrives
@@ -116,6 +149,7 @@ module tsu_l1_model
     end else begin
       read_flit_total++;
       if (flit.entry0 != 0 || flit.entry1 != 0) fail("spill link: refill read with entry bits set");
+      check_read_order(flit);
     end
     held.push_back('{flit: flit, arrival: cycle, ready: cycle + random_range(l1_latency_min, l1_latency_max)});
   endfunction

@@ -1607,6 +1607,93 @@ module tsu_tb;
     log_flits = 0;
   endtask
 
+  // Hold the listed slots of a tile at 6 entries with 2 spilled and their
+  // requests unanswered, then raise REFILL_THRESHOLD from 4 to 6. Every ray
+  // meets the read rule in the cycle in which the core takes the new
+  // threshold, so all the reads wait for the free record together, and the
+  // L1 model checks that they leave round robin from the tile's last read.
+  // A fill brings its ray to 8 entries, so no ray asks for a second read.
+  task automatic reads_wait_together(int tile, logic [SLOTS-1:0] slots);
+    int unsigned accepted;
+    int unsigned raised;
+    int waited;
+    int reads;
+    string order;
+    request_record_t record;
+
+    // Bring every listed ray to 6 entries and 2 spilled
+    request_log[tile].delete();
+    raised = cycle;
+    for (int slot = 0; slot < RAYS; slot++) if (slots[slot]) ray_to_first_read(tile, slot, record);
+    wait_cycles(40);
+    for (int slot = 0; slot < RAYS; slot++) begin
+      if (slots[slot] && u_l1.depth_known[ray_index(tile, slot)] != 2) begin
+        fail($sformatf("read order: tile %0d slot %0d has %0d entries spilled, expected 2",
+                       tile, slot, u_l1.depth_known[ray_index(tile, slot)]));
+      end
+    end
+    foreach (spill_log[index]) begin
+      if (spill_log[index].flit.tile == 3'(tile) && spill_log[index].flit.kind == KIND_READ && spill_log[index].cycle >= raised) begin
+        fail($sformatf("read order: tile %0d sent a read for slot %0d before the threshold was raised", tile, spill_log[index].flit.slot));
+      end
+    end
+
+    // Raise the threshold and wait for every read
+    reads_waiting[tile] = slots;
+    raised = cycle;
+    ring_write(tile, REG_REFILL_THRESHOLD, 16'h0006);
+    waited = 0;
+    while (reads_waiting[tile] != '0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (reads_waiting[tile] != '0) fail($sformatf("read order: tile %0d sent no read for slots%s", tile, u_l1.slot_list(reads_waiting[tile])));
+    reads_waiting[tile] = '0;
+    order = "";
+    reads = 0;
+    foreach (spill_log[index]) begin
+      if (spill_log[index].flit.tile == 3'(tile) && spill_log[index].flit.kind == KIND_READ && spill_log[index].cycle >= raised) begin
+        order = {order, $sformatf(" %0d", spill_log[index].flit.slot)};
+        reads++;
+      end
+    end
+    note($sformatf("tile %0d: %0d reads waited together and left for slots%s", tile, reads, order));
+    if (reads != $countones(slots)) fail($sformatf("read order: tile %0d sent %0d reads for %0d waiting rays", tile, reads, $countones(slots)));
+
+    // Answer the held requests and finish every ray
+    ring_write(tile, REG_REFILL_THRESHOLD, 16'h0004);
+    for (int slot = 0; slot < RAYS; slot++) if (slots[slot]) send_node(tile, spread_node(tile, slot, 0, 0), accepted);
+    rays_finished[tile] = 0;
+    for (int slot = 0; slot < RAYS; slot++) begin
+      automatic int ray = slot;
+      if (!slots[slot]) continue;
+      fork
+        begin
+          answer_until_retired(tile, ray);
+          rays_finished[tile]++;
+        end
+      join_none
+    end
+    while (rays_finished[tile] != $countones(slots)) @(posedge clk);
+  endtask
+
+  // Tile 0 waits with every slot. Tile 7 waits with four, so that its order
+  // skips idle slots and wraps past the highest slot.
+  task automatic case_read_order();
+    note("case read_order: refill reads of several rays of one tile wait for the spill record together");
+    log_flits = 1;
+    spill_log.delete();
+    manual_tile[0] = 1;
+    manual_tile[7] = 1;
+    fork
+      reads_wait_together(0, SLOTS'((1 << RAYS) - 1));
+      reads_wait_together(7, 16'h002D);
+    join
+    manual_tile[0] = 0;
+    manual_tile[7] = 0;
+    log_flits = 0;
+  endtask
+
   task automatic test_directed();
     power_on();
     case_node_rules();
@@ -1622,6 +1709,7 @@ module tsu_tb;
     case_read_after_spills();
     case_read_meets_spills();
     case_fill_during_stall();
+    case_read_order();
     case_spill_stall();
     case_core_reset_link();
     case_reset_waiting_slots();

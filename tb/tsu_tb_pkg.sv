@@ -213,6 +213,9 @@ package tsu_tb_pkg;
   flit_record_t fill_log [$];
   flit_t        fill_injection [$];
 
+  // Refill reads that a directed case knows to wait together, by tile
+  logic [SLOTS-1:0] reads_waiting [TILES];
+
   // Counters that the models keep for the bench
   int unsigned node_total [TILES];
   int unsigned rays_started_total = 0;

@@ -47,7 +47,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 |---|---|
 | Specification, interface, spill and refill protocol, review table | written (`doc/`) |
 | Murphi models of the spill link and the tile pipeline | pass at reduced sizes (`make model`, outside CI) |
-| RTL, both levels, `RAYS` = 7 | bench, coverage (100%) and mutants pass; survivors top 97 and tile 5 listed in `runs/` |
+| RTL, both levels, `RAYS` = 7 | bench, coverage (100%) and mutants pass; survivor top 97 listed in `runs/` |
 | Constraints in `func`, `shift`, `capture`, both levels | written; both levels' early sign-off passes |
 | Tile: synthesis to GDS, timing ECO, LEF and Liberty at three corners | done |
 | Tile: `signoff run` | SIGNOFF PASS |
