@@ -63,13 +63,28 @@ TOP_ROUTE_DIRTY ?= 0
 
 $(TOP)/route.stamp: $(TOP)/6_cts.odb FORCE
 	@$(STAMP) $@ --files $(TOP)/capture_slow.stamp $(TOP_LATE) flow/tsu/route.tcl \
-		--text "$(DONT_USE) | $(TOP_ROUTE_CORES) | $(TOP_ROUTE_DIRTY)"
+		--text "$(DONT_USE) | $(TOP_ROUTE_CORES)"
 
-$(TOP)/7_route.odb: $(TOP)/route.stamp
-	$(call top_stage,7_route,flow/tsu/route.tcl)
+$(TOP)/7_1_global_route.odb: $(TOP)/route.stamp
+	$(call top_stage,7_1_global_route,flow/tsu/route.tcl)
+
+$(TOP)/7_1_global_route.odb: private TOP_CORES = $(TOP_ROUTE_CORES)
+$(TOP)/7_1_global_route.odb: private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES)
+
+# A first pass may stop the detailed router after TOP_ROUTE_ITERATIONS
+# passes and go on with its markers (TOP_ROUTE_DIRTY=1)
+TOP_ROUTE_ITERATIONS ?= 64
+
+$(TOP)/detail_route.stamp: $(TOP)/7_1_global_route.odb FORCE
+	@$(STAMP) $@ --files $(TOP)/route.stamp $(TOP_LATE) flow/tsu/detail_route.tcl \
+		--text "$(TOP_ROUTE_CORES) | $(TOP_ROUTE_DIRTY) | $(TOP_ROUTE_ITERATIONS)"
+
+$(TOP)/7_route.odb: $(TOP)/detail_route.stamp
+	$(call top_stage,7_2_detail_route,flow/tsu/detail_route.tcl)
 
 $(TOP)/7_route.odb: private TOP_CORES = $(TOP_ROUTE_CORES)
-$(TOP)/7_route.odb: private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES) TOP_ROUTE_DIRTY=$(TOP_ROUTE_DIRTY)
+$(TOP)/7_route.odb: private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES) TOP_ROUTE_DIRTY=$(TOP_ROUTE_DIRTY) \
+	TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 
 # An ECO on the routed database goes between 7_route.odb and the finish
 # stage: it writes its own database and names it in TOP_ROUTED.

@@ -1,4 +1,4 @@
-# tsu routing
+# tsu global route
 
 source $::env(FLOW_COMMON)/setup.tcl
 source [file dirname [info script]]/corners.tcl
@@ -32,7 +32,6 @@ report_corner_slack {slow fast}
 # database.
 report_boundary_offsets {slow fast}
 report_top_cell_shares
-save_stage 7_1_global_route
 
 # The ASAP7 technology LEF carries no antenna rules and the library has no
 # diode, so a violation here means the rules changed and the flow must stop
@@ -49,49 +48,4 @@ if { $antenna_violations > 0 } {
 }
 puts "step: no antenna violations"
 
-# Keep the detailed router below M8, which carries only the supply mesh
-puts "step: detailed route"
-set_routing_layers -signal M2-M7 -clock M4-M7
-set drc_report $build_dir/reports/route_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -output_maze $build_dir/reports/maze.log \
-  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
-
-# Stop on any marker left by the router, or on an open net
-if { ![file exists $drc_report] } {
-  error "the router wrote no report to $drc_report"
-}
-set file [open $drc_report r]
-set markers [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-puts "step: $markers router violations"
-set antenna_violations [check_antennas -report_file $build_dir/reports/antenna_detail.rpt]
-set routed [design_is_routed]
-
-# A first pass may go on to the GDS with markers, antenna breaks or opens
-# left (TOP_ROUTE_DIRTY=1), so that sign-off reports them; it writes them
-# to reports/route_left.txt. Otherwise the stage stops on any of them.
-set left {}
-if { $markers > 0 } {
-  lappend left "$markers violations after detailed routing, see $drc_report"
-}
-if { $antenna_violations > 0 } {
-  lappend left "$antenna_violations nets break the antenna rules after detailed routing"
-}
-if { !$routed } {
-  lappend left "nets left unrouted"
-}
-set file [open $build_dir/reports/route_left.txt w]
-puts $file [expr { [llength $left] ? [join $left "\n"] : "none" }]
-close $file
-if { [llength $left] > 0 } {
-  if { [info exists ::env(TOP_ROUTE_DIRTY)] && $::env(TOP_ROUTE_DIRTY) eq "1" } {
-    puts "step: going on with [join $left {; }] (TOP_ROUTE_DIRTY=1)"
-  } else {
-    error [join $left "; "]
-  }
-} else {
-  puts "step: every net is routed"
-}
-
-save_stage 7_route
+save_stage 7_1_global_route
