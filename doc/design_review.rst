@@ -97,7 +97,9 @@ of that test or run as recorded in the project's run table.
      - open: the top's global route overflows by 181 at placement (266,997
        in the first trial) after the floorplan fixes and an abstract of the
        tile's own shapes, at the tiles' mid-height pins, and by 659 in the
-       route stage after the clock tree and hold repair
+       route stage after the clock tree and hold repair. Two detailed-router
+       passes on that route left 3,999 markers (run record "Top route,
+       first passes")
    * - D8
      - The 3,184 node bus bits go flop to flop from top to tile. With the
        tile clocked 30 ps after the top, one hold buffer per bit is 6.7% of
@@ -109,14 +111,14 @@ of that test or run as recorded in the project's run table.
        tile's inputs carry minimum input delays, so hold delay lands inside
        the tile.
      - the flat timing script, the hold-buffer script
-     - open: the top's clock tree gives offsets of 7.5 to 28.2 ps in
-       ``func`` and 9.2 to 37.7 ps in ``capture``, and hold repair with the
-       hold-delay cells takes 14.6% of the top's area (run record of the
-       top's clock tree trials, fourth trial). Most of it is not the node
-       bus into the tiles but the node-bus inputs at the top's ports,
-       whose hold loses about 10% of the 400 to 660 ps clock latency to
-       the derates. The flat timing script now judges the budget per tile,
-       and has not run on a final top.
+     - open: on the first routed top, flat timing gives offsets of 15.0
+       to 69.5 ps at SS in ``func``, and the hold-buffer script 14.73% of
+       the top's area (run record "Top sign-off, first full run"). The
+       tree is balanced on the placement estimate, and on routed wires the
+       top's registers in columns 0 and 1 run about 58 ps later. Most of
+       the hold buffers are not on the node bus into the tiles but on the
+       node-bus inputs at the top's ports, whose hold loses about 10% of
+       the 400 to 660 ps clock latency to the derates.
    * - D9
      - A ray that starts inside a box has a negative entry distance (key
        ``16'hC000``), which sorts last and is culled.

@@ -22,6 +22,8 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top clock tree, fourth trial`_        top     repair      +14.2     0.0       -56.1    659       --     5,078
 `Tile IR drop in scan shift`_          tile    sign-off    --        --        --       --        --     --
 `Bench mutants`_                       both    bench       --        --        --       --        --     --
+`Top route, first passes`_             top     route       -654.3    -52,152   -121.7   659       3,999  5,078
+`Top sign-off, first full run`_        top     sign-off    -679.6    --        -121.7   --        736    5,078
 =====================================  ======  ==========  ========  ========  =======  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst
@@ -36,3 +38,5 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 .. _Top clock tree, fourth trial: top_clock_tree_trial.rst#fourth-trial-hold-delay-cells
 .. _Tile IR drop in scan shift: tile_shift_ir.rst
 .. _Bench mutants: bench_mutants.rst
+.. _Top route, first passes: top_route.rst
+.. _Top sign-off, first full run: top_signoff.rst

@@ -74,6 +74,12 @@ modes = ["shift", "capture"]
 reason = "in the test modes both reset synchronizers run on phase 0, and the resets still enter only through them"
 
 [[crossing]]
+scheme = "other"
+from = ["u_core_reset_sync.gen_tile[*].tile_copy_n"]
+to = ["u_tile*.rst_n"]
+reason = "each tile takes its core reset copy on clk registers and, through its ring slave's synchronizer, on ring_clk registers, a crossing that the tile's own sign-off checks"
+
+[[crossing]]
 scheme = "static"
 from = ["scan_mode"]
 reason = "scan_mode is static in every mode, and its synchronizer in shift_phase only orders the first phase edges"
