@@ -76,11 +76,14 @@ Run by hand with the commands of ``make own-checks`` on the same layout
    flat timing, func SS         FAIL    setup -709.0 ps, hold -121.7 ps, clk
                                         skew 143.9 ps, boundary offsets 15.0 to
                                         69.5 ps; 2,465 drivers without parasitics
+   flat timing, other five      FAIL    hold in each, skew of clk 135.7 ps at FF,
+                                        of capture phase 0 up to 267.0 ps at SS
    ===========================  ======  ===========================================
 
 The chain map first failed on the routed top: its trace followed buffers
 only, and the top's hold repair puts HB4xp67 delay cells on scan steps. It
 now follows them too. The 2,465 drivers that flat timing finds without
 parasitics were not examined; the router's opens and shorts are a likely
-cause. The remaining flat timing corners and the top's scan shift
-simulation are listed in the README with their state.
+cause. The top's scan shift simulation through all 73 chains (54,197
+registers) was still compiling when this record was written, so its
+result is not part of it.
