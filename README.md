@@ -61,7 +61,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | Top: synthesis, floorplan, grid, placement, global route | placed within 5%; global route overflows by 181 to 659 |
 | Top: clock tree, repair, route, finish | done once, with timing, hold-buffer area and router markers missed |
 | Top: GDS, `signoff run` | GDS; SIGNOFF FAIL, 8 checks pending |
-| Own checks (`make own-checks`) | tile's pass; on the first-pass top, chain maps, chains, SLVT, channels and four-state reset pass, hold-buffer area and flat timing fail |
+| Own checks (`make own-checks`) | tile's pass; on the first-pass top, chain maps, chains, SLVT, channels and four-state reset pass, hold-buffer area and flat timing (all six modes and corners) fail; the top's scan shift simulation has not finished a run |
 | RTL freeze | declared at 24826bd, tile die 89.802 x 89.640 um |
 | IR drop in scan shift | configurations `signoff/tsu_shift_ir.toml` and `signoff/tsu_tile_shift_ir.toml`, on the bench run `shift_power` |
 
