@@ -84,6 +84,12 @@ The chain map first failed on the routed top: its trace followed buffers
 only, and the top's hold repair puts HB4xp67 delay cells on scan steps. It
 now follows them too. The 2,465 drivers that flat timing finds without
 parasitics were not examined; the router's opens and shorts are a likely
-cause. The top's scan shift simulation through all 73 chains (54,197
-registers) was still compiling when this record was written, so its
-result is not part of it.
+cause.
+
+The top's scan shift simulation on both final netlists passed, through all
+73 chains in 4 phases (54,197 registers, longest chain 790)::
+
+   scan_shift: first pattern shifted in 6322 test clock edges, 61216 bits checked, 0 errors
+   scan_shift: every register checked against the chain map, 0 errors
+   scan_shift: captured state shifted out, 230826 bits checked, 0 errors
+   scan_shift: tsu PASS (73 chains, seed 1)

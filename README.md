@@ -61,7 +61,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | Top: synthesis, floorplan, grid, placement, global route | placed within 5%; global route overflows by 181 to 659 |
 | Top: clock tree, repair, route, finish | done once, with timing, hold-buffer area and router markers missed |
 | Top: GDS, `signoff run` | GDS; SIGNOFF FAIL, 8 checks pending |
-| Own checks (`make own-checks`) | tile's pass; on the first-pass top, chain maps, chains, SLVT, channels and four-state reset pass, hold-buffer area and flat timing (all six modes and corners) fail; the top's scan shift simulation has not finished a run |
+| Own checks (`make own-checks`) | tile's pass; on the first-pass top, chain maps, chains, scan shift through all 73 chains, SLVT, channels and four-state reset pass; hold-buffer area and flat timing (all six modes and corners) fail |
 | RTL freeze | declared at 24826bd, tile die 89.802 x 89.640 um |
 | IR drop in scan shift | configurations `signoff/tsu_shift_ir.toml` and `signoff/tsu_tile_shift_ir.toml`, on the bench run `shift_power` |
 
@@ -100,7 +100,7 @@ Murphi models need the Debian package `rumur`.
 
 | command | what it does | time (6 threads) |
 |---|---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 17 min (clean checkout of commit c9c22af, empty HOME, `SIGNOFF_JOBS=8` beside a route run) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 16 min (clean checkout of commit bcf63bc, empty HOME, `SIGNOFF_JOBS=8` beside the own checks) |
 | `make tile-place` | tile synthesis to a placed, scan-stitched database | 4 min |
 | `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 50 min |
 | `make top-place`, `make top-grt` | top synthesis, floorplan, grid, placement, global route | 45 min (4 threads) |
