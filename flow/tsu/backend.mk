@@ -59,7 +59,7 @@ $(TOP)/6_cts.odb: private TOP_ENV += TOP_MODE=capture TOP_CORNER=slow
 # Global route, repair, antennas and detailed route, at a thread count of
 # its own. TOP_ROUTE_DIRTY=1 lets a first pass go on to the GDS with the
 # router's markers left, for sign-off to report.
-TOP_ROUTE_CORES ?= 8
+TOP_ROUTE_CORES ?= 6
 TOP_ROUTE_DIRTY ?= 0
 
 $(TOP)/route.stamp: $(TOP)/6_cts.odb FORCE

@@ -3,7 +3,7 @@
 TOP ?= build/tsu
 TOP_JSON ?= designs/tsu.json
 TOP_SDC ?= constraints/tsu/func.sdc
-TOP_CORES ?= 4
+TOP_CORES ?= 6
 TOP_ORFS := $(TOP)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/tsu/base
 TOP_REPORTS := $(TOP_ORFS)/reports/asap7/tsu/base
