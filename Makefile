@@ -299,12 +299,16 @@ include flow/handoff.mk
 # Full sign-off
 # ---------------------------------------------------------------------------
 
-# Every level to GDS, the signoff command on each, then the project's own checks
+# Every level to GDS, the signoff command on each, its power and IR drop in
+# scan shift on each (the configurations that replace the functional
+# workload by the shift bench), then the project's own checks
 .PHONY: signoff
 signoff: tile-gds tile-views
 	signoff run signoff/tsu_tile.toml --out build/signoff/tsu_tile
+	signoff run signoff/tsu_tile_shift_ir.toml --only bench,power,ir --out build/signoff/tsu_tile_shift_ir
 	$(MAKE) --no-print-directory top-gds
 	signoff run signoff/tsu.toml --out build/signoff/tsu
+	signoff run signoff/tsu_shift_ir.toml --only bench,power,ir --out build/signoff/tsu_shift_ir
 	$(MAKE) --no-print-directory own-checks
 
 # ---------------------------------------------------------------------------
