@@ -5,9 +5,10 @@ The plan of this block was reviewed against its requirements before design
 work began. Every finding was shown with a concrete failing case and fixed
 in the plan, and the fixes are part of this specification and of TSU
 interface. Findings D1 to D13 and the note N1 come from the first review,
-R1 and R2 from a second reading of the fixed plan, and C1 to C7 from the
+R1 and R2 from a second reading of the fixed plan, C1 to C7 from the
 review of the top's clock structure with a tap per column, which changed
-the plan after the first pass of the top. Each finding is covered
+the plan after the first pass of the top, and C8 to C12 from the review of
+the buffers at the tile clock pins, which changed the tile legs. Each finding is covered
 by the test or run named in the table. The status column gives the result
 of that test or run as recorded in the project's run table.
 
@@ -267,3 +268,60 @@ of that test or run as recorded in the project's run table.
      - flat skew for ``clk`` at SS
      - open: 91.2 ps at SS and 55.3 ps at FF at the tree stage of the
        third structure; not yet measured on its routed wires
+   * - C8
+     - The ECO slows the ``clk`` pins by resizing the ``clk`` leg and pin
+       buffers, while the ``ring_clk`` pin buffers stay BUFx12f and the
+       ``ring_clk`` leg goes no lower than BUFx4. The ``ring_clk`` pins can
+       then arrive 16 to 23 ps before the ``clk`` pins at SS. In ``shift``
+       and ``capture`` both pins carry one phase, and the hold of the
+       tile's ``ring_clk`` to ``clk`` paths, signed off with one clock on
+       both pins, loses that gap inside the hardened tile.
+     - serious
+     - The ``ring_clk`` pin buffers take the ``clk`` pin buffers' cell, and
+       the ``ring_clk`` leg is then sized to the smallest gap among the
+       cells within the slew target.
+     - the ECO's ``func`` session log (``ring_clk`` pins after ``clk``
+       pins at SS and FF), flat hold in ``shift`` and ``capture``
+     - fixed in the ECO stage, not yet run on a routed database: on the
+       trial's global route wires, from the muxes, the ``ring_clk`` pins
+       come 4.8 to 5.7 ps after the ``clk`` pins at SS with the cells of
+       the tree stage
+   * - C9
+     - The ECO's search only makes the tiles later (every cell starts at
+       the largest size), reads no ``capture`` offsets and goes on when it
+       misses the window. A column at 14.9 ps at SS and -14.1 ps at FF can
+       reach no better than about 30 and -5 ps.
+     - medium
+     - Partly fixed: the leg and both pin buffers are searched together
+       (36 pairs), then the last cell of the top's delay chain. The search
+       still starts from the largest cells and reads ``func`` only.
+     - the ECO's ``func`` session log, flat timing offsets in ``func`` and
+       ``capture``
+     - open: on the trial's global route wires the offsets are 11.8 to
+       33.5 ps; not yet run on extracted wires
+   * - C10
+     - The search checked slew only at the tile pins. A small leg can be
+       over the slew target at its pin buffers' inputs; the ECO's split
+       then moves it onto new, unrouted nets, and a pin buffer's own net,
+       with one load, would be moved to the tile's origin.
+     - medium
+     - The search and the ``ring_clk`` leg sizing read the slew at the
+       pin buffers' inputs as well as at the tile pins, so no chosen cell
+       leaves a leg or pin net over the target for the split.
+     - no split of a leg or pin buffer net in the ECO's log, sign-off's
+       clock slew check
+     - fixed in the ECO stage, not yet run on a routed database
+   * - C11
+     - Both tiles of a column get one pin buffer cell and are judged on the
+       column's mean. The two tiles of column 0 arrived 10 ps apart on the
+       earlier route, so one tile can sit outside the window.
+     - low
+     - Not fixed.
+     - flat timing offsets per tile
+     - open
+   * - C12
+     - The leg row of the boundary clock budget kept the old leg's figures.
+     - low
+     - The rows are taken again from the tree stage's column report.
+     - comparison of the table with the tree stage's log
+     - fixed: the table gives the tree stage of the pin buffer trial

@@ -354,14 +354,14 @@ proc report_columns {} {
   }
 }
 
-# Mark every net of the trunks, legs, delay chains and trims as a clock
-# net, with the outputs of the clock muxes and phase muxes that feed them.
+# Mark every net of the trunks, legs, tile pin buffers, delay chains and
+# trims as a clock net, with the outputs of the clock muxes and phase muxes that feed them.
 # The router keeps clock nets that drive no register on the clock layers.
 proc mark_trunk_clock_nets {} {
   set marked 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    set chain [regexp {(_trunk_(root|centre|west|east)|_leg|_delay|_trim)[0-9]*$} $name]
+    set chain [regexp {(_trunk_(root|centre|west|east)|_leg|_drive|_delay|_trim)[0-9]*$} $name]
     set mux [regexp {^u_(clk|ring_clk)_mux_(col[0-3]|top)/u_mux|^u_shift_phase/u_phase_mux[0-3]/u_mux} $name]
     if { !$chain && !$mux } {
       continue

@@ -15,11 +15,11 @@ proc clock_cell { pattern } {
   return [lindex $found 0]
 }
 
-# Slew at a column's tile clk pins at the typical corner, in ps
-proc column_pin_slew { column } {
+# Worst slew of a set of pins at the typical corner, in ps
+proc pins_slew { pins } {
   set worst 0.0
   set scenes [list [sta::find_scene typical]]
-  foreach pin [column_pins $column clk] {
+  foreach pin $pins {
     foreach vertex [$pin vertices] {
       foreach edge {rise fall} {
         set worst [expr { max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3]) }]
@@ -29,37 +29,136 @@ proc column_pin_slew { column } {
   return $worst
 }
 
+# The buffers at a column's tile pins of one clock
+proc pin_buffers { column pin } {
+  global tiles
+  set buffers {}
+  foreach tile [lrange $tiles [expr { 2 * $column }] [expr { 2 * $column + 1 }]] {
+    lappend buffers [clock_cell "(^|/)${tile}_${pin}_drive\[0-9\]*\$"]
+  }
+  return $buffers
+}
+
+# Slew at the typical corner at a column's tile pins of one clock and at the
+# inputs of their pin buffers, which the leg drives over about 45 um each
+proc column_pin_slew { column { pin clk } } {
+  set pins [column_pins $column $pin]
+  foreach buffer [pin_buffers $column $pin] {
+    lappend pins [get_pins $buffer/A]
+  }
+  return [pins_slew $pins]
+}
+
+# Delay from a column's ring_clk mux to its ring_clk pins less that from
+# its clk mux to its clk pins, at each balance corner
+proc mux_to_pin_gaps { column } {
+  global balance_corners
+  sta::worst_slack_cmd max
+  set gaps {}
+  foreach corner $balance_corners {
+    set ring [expr { [mean_arrival [column_pins $column ring_clk] $corner] \
+      - [pin_arrival [get_pins u_ring_clk_mux_col$column/u_mux/Y] $corner] }]
+    set clk [expr { [mean_arrival [column_pins $column clk] $corner] \
+      - [pin_arrival [get_pins u_clk_mux_col$column/u_mux/Y] $corner] }]
+    lappend gaps [expr { $ring - $clk }]
+  }
+  return $gaps
+}
+
+# Size each column's ring_clk leg and pin buffers on extracted wires so
+# that the tile's ring_clk pins arrive with its clk pins when both carry
+# one clock. In shift and capture both of a column's muxes pass the same
+# phase, so the two paths are compared from the muxes' outputs: in func
+# the two clocks are asynchronous, and their trunks, routed apart, differ
+# by up to 26 ps (global route of the pin buffer trial), which a match at
+# the pins would carry into the test modes. The tile's ring_clk pin loads
+# its buffer with 0.85 fF against the clk pin's 12.3 fF, so with the same
+# cells the ring_clk pins came 18 ps early at SS on that trial: the leg and
+# the pin buffers are searched together, down to BUFx2, among the pairs
+# whose slew stays within the target.
+proc match_routed_ring_legs { slew_target } {
+  set cells {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f}
+  for {set column 0} {$column < 4} {incr column} {
+    set leg [get_cells [clock_cell "column${column}_ring_clk_leg\[0-9\]*\$"]]
+    set buffers [pin_buffers $column ring_clk]
+    set best ""
+    set best_gap 1e9
+    foreach leg_cell $cells {
+      replace_cell $leg ${leg_cell}_ASAP7_75t_L
+      foreach buffer_cell $cells {
+        foreach buffer $buffers {
+          replace_cell [get_cells $buffer] ${buffer_cell}_ASAP7_75t_L
+        }
+        set gaps [mux_to_pin_gaps $column]
+        if { [column_pin_slew $column ring_clk] > $slew_target } {
+          continue
+        }
+        set gap [tcl::mathfunc::max {*}[lmap value $gaps { expr { abs($value) } }]]
+        if { $gap < $best_gap } {
+          set best [list $leg_cell $buffer_cell]
+          set best_gap $gap
+        }
+      }
+    }
+    if { $best eq "" } {
+      error "column $column: no ring_clk leg and pin buffers within the slew target"
+    }
+    lassign $best leg_cell buffer_cell
+    replace_cell $leg ${leg_cell}_ASAP7_75t_L
+    foreach buffer $buffers {
+      replace_cell [get_cells $buffer] ${buffer_cell}_ASAP7_75t_L
+    }
+    set gaps [mux_to_pin_gaps $column]
+    puts [format "step: column %d ring_clk leg %s, pin buffers %s, ring_clk pins %.1f ps after clk pins from the muxes at SS, %.1f ps at FF, slew %.1f ps at TT" \
+      $column $leg_cell $buffer_cell {*}$gaps [column_pin_slew $column ring_clk]]
+  }
+}
+
 # Set each column's boundary offsets again on extracted wires, by resizing
 # cells that are already placed and routed, so that the timer's trial
-# figures hold after the route: the column's clk leg (a smaller leg clocks
-# the tiles later), then the last cell of the top's delay chain, then the
-# ring_clk leg to follow the clk pins. New buffers would sit on new nets
-# with no parasitics until they are routed, which is why a first clock ECO
-# that inserted and removed chain buffers on global route timing missed its
-# own figures by up to 70 ps once routed. A leg keeps a clk pin slew of at
-# most the clock slew target at the typical corner.
+# figures hold after the route: the column's clk leg and the buffers at its
+# two tile clk pins together (smaller cells clock the tiles later), then the
+# last cell of the top's delay chain, then the ring_clk leg and pin buffers
+# to follow the clk pins. New buffers would sit on new nets with no
+# parasitics until they are routed, which is why a first clock ECO that
+# inserted and removed chain buffers on global route timing missed its own
+# figures by up to 70 ps once routed. A choice keeps the slew at the tile
+# clk pins and at their pin buffers' inputs within the clock slew target at
+# the typical corner.
 proc balance_routed_columns { slew_target } {
   set legs {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4}
+  set drives {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4}
   set trims {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
   for {set column 0} {$column < 4} {incr column} {
     set registers [branch_boundary_pins $column]
     set before [branch_offsets $column $registers]
     set leg [clock_cell "column${column}_clk_leg\[0-9\]*\$"]
-    set kept [[[[ord::get_db_block] findInst $leg] getMaster] getName]
-    set best [list $kept [margin $before] $before]
+    set pin_drives [pin_buffers $column clk]
+    set kept_leg [[[[ord::get_db_block] findInst $leg] getMaster] getName]
+    set kept_drive [[[[ord::get_db_block] findInst [lindex $pin_drives 0]] getMaster] getName]
+    set best [list $kept_leg $kept_drive [margin $before] $before]
     if { [margin $before] < 2.0 } {
-      foreach cell $legs {
-        replace_cell [get_cells $leg] ${cell}_ASAP7_75t_L
-        set offsets [branch_offsets $column $registers]
-        set slew [column_pin_slew $column]
-        puts [format "step: column %d clk leg %s, offset %.1f ps at SS and %.1f ps at FF, pin slew %.1f ps at TT" \
-          $column $cell {*}$offsets $slew]
-        if { [margin $offsets] > [lindex $best 1] && $slew <= $slew_target } {
-          set best [list ${cell}_ASAP7_75t_L [margin $offsets] $offsets]
+      foreach leg_cell $legs {
+        replace_cell [get_cells $leg] ${leg_cell}_ASAP7_75t_L
+        foreach drive_cell $drives {
+          foreach drive $pin_drives {
+            replace_cell [get_cells $drive] ${drive_cell}_ASAP7_75t_L
+          }
+          set offsets [branch_offsets $column $registers]
+          set slew [column_pin_slew $column]
+          puts [format "step: column %d clk leg %s, pin buffers %s, offset %.1f ps at SS and %.1f ps at FF, pin slew %.1f ps at TT" \
+            $column $leg_cell $drive_cell {*}$offsets $slew]
+          if { [margin $offsets] > [lindex $best 2] && $slew <= $slew_target } {
+            set best [list ${leg_cell}_ASAP7_75t_L ${drive_cell}_ASAP7_75t_L [margin $offsets] $offsets]
+          }
         }
       }
       replace_cell [get_cells $leg] [lindex $best 0]
+      foreach drive $pin_drives {
+        replace_cell [get_cells $drive] [lindex $best 1]
+      }
     }
+    set best [lreplace $best 1 1]
     set leg_cell [lindex $best 0]
 
     # The top chain's last cell, where the column has a chain
@@ -84,8 +183,8 @@ proc balance_routed_columns { slew_target } {
       replace_cell [get_cells $last] $chain_cell
     }
     lassign [lindex $best 2] slow fast
-    puts [format "step: column %d on extracted wires, offset %.1f ps at SS and %.1f ps at FF before, %.1f and %.1f after, clk leg %s, last chain cell %s" \
-      $column {*}$before $slow $fast $leg_cell $chain_cell]
+    puts [format "step: column %d on extracted wires, offset %.1f ps at SS and %.1f ps at FF before, %.1f and %.1f after, clk leg %s, pin buffers %s, last chain cell %s" \
+      $column {*}$before $slow $fast $leg_cell [[[[ord::get_db_block] findInst [lindex $pin_drives 0]] getMaster] getName] $chain_cell]
   }
-  match_ring_legs
+  match_routed_ring_legs $slew_target
 }

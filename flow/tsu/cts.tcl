@@ -158,21 +158,41 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
-# Legalize the muxes, trunks and legs, then hold them in place. The tree
-# builder otherwise moves a mux to the centre of the registers it drives.
+# Drive each tile clock pin from a buffer of its own in the channel beside
+# the pin, fed by the column's leg at the tap. A net that reaches a tile
+# clock pin counts for the router as a register's and takes the signal
+# layers: the legs, each on two tile pins, ran 100 um on M3 and gave the
+# tile clk pins 97 to 121 ps of slew at TT on the extracted route (limit
+# 60). The legs now drive only these buffers, so they are clock nets that
+# stay on the clock layers, and each pin's own net is a few microns long.
+set drive_cell BUFx12f_ASAP7_75t_L
+for {set column 0} {$column < 4} {incr column} {
+  foreach pin {clk ring_clk} {
+    foreach tile [lrange $tiles [expr { 2 * $column }] [expr { 2 * $column + 1 }]] {
+      set box [[[$block findInst $tile] findITerm $pin] getBBox]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+      insert_buffer -load_pins [get_pins $tile/$pin] -buffer_cell $drive_cell \
+        -location [list $tap_x($column) $y] -buffer_name ${tile}_${pin}_drive
+    }
+  }
+}
+
+# Legalize the muxes, trunks, legs and pin buffers, then hold them in
+# place. The tree builder otherwise moves a mux to the centre of the
+# registers it drives.
 puts "step: legalize the taps"
 detailed_placement
 check_placement -verbose
 set fixed_cells $mux_cells
 foreach inst [$block getInsts] {
-  if { [regexp {_(trunk_(root|centre|west|east)|leg)[0-9]*$} [$inst getName]] } {
+  if { [regexp {_(trunk_(root|centre|west|east)|leg|drive)[0-9]*$} [$inst getName]] } {
     lappend fixed_cells $inst
   }
 }
 foreach inst $fixed_cells {
   $inst setPlacementStatus FIRM
 }
-puts "step: [llength $fixed_cells] tap, trunk and leg cells held"
+puts "step: [llength $fixed_cells] tap, trunk, leg and pin buffer cells held"
 
 # Build each top branch and the clock gates' trees below it from LVT
 # buffers, with small leaf clusters, since the bands hold long thin rows of

@@ -195,11 +195,11 @@ if { $mode eq "func" } {
   balance_routed_columns $clock_slew_target
   puts "step: repair slew, capacitance and fanout"
   repair_design -verbose
-  # The tile legs are held FIRM since the tree stage. A leg whose pins are
-  # over the slew target is split here into a buffer beside each group of
-  # its tile pins, so its cells must be free to move.
+  # The tile legs and pin buffers are held FIRM since the tree stage. A
+  # net whose pins are over the slew target is split here into a buffer
+  # beside each group of its pins, so its cells must be free to move.
   foreach inst [$block getInsts] {
-    if { [regexp {_leg[0-9]*$} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM" } {
+    if { [regexp {_(leg|drive)[0-9]*$} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM" } {
       $inst setPlacementStatus PLACED
     }
   }
