@@ -90,12 +90,14 @@ $(TOP)/7_route.odb: private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES) TOP_ROUTE_DI
 # Timing ECO on the routed database, at the route's thread count. The
 # detailed route is extracted in a session of its own, then the ECO runs
 # in func with every corner and in each test mode at one corner a session,
-# fast first. Each session reroutes its own edits and stops on any marker.
+# fast first. The sessions edit in turn, and the last one routes every edit
+# at once and stops on any marker.
 TOP_ECO_VIEWS := $(TILE_VIEWS)/tsu_tile_typical.lib
 
 $(TOP)/eco.stamp: $(TOP)/7_route.odb FORCE
 	@$(STAMP) $@ --files $(TOP)/detail_route.stamp $(TOP_LATE) $(TOP_ECO_VIEWS) flow/common/eco.tcl \
-		flow/tsu/eco.tcl flow/tsu/clock_balance.tcl flow/tsu/clock_eco.tcl flow/tsu/columns.tcl --text "$(DONT_USE) | $(TOP_ROUTE_CORES)"
+		flow/tsu/eco.tcl flow/tsu/clock_balance.tcl flow/tsu/clock_eco.tcl flow/tsu/columns.tcl \
+		flow/common/spef_filter.py --text "$(DONT_USE) | $(TOP_ROUTE_CORES)"
 
 $(TOP)/7_route.spef: $(TOP)/eco.stamp
 	$(call top_stage,9_0_eco_extract,flow/tsu/eco.tcl)

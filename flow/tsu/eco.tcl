@@ -7,8 +7,8 @@ source [file dirname [info script]]/clock_balance.tcl
 source [file dirname [info script]]/clock_eco.tcl
 source [file dirname [info script]]/columns.tcl
 
-# Run once for each session, in this order, each on the database and SPEF
-# of the one before. The func session loads every corner and mends slew,
+# Run once for each session, in this order, each on the database of the
+# one before. The func session loads every corner and mends slew,
 # capacitance, fanout, clock pin slew, setup and hold. The test modes keep
 # scan_en held by their SDC, because it selects the source of every phase
 # clock, so shift and capture each need their own sessions, and each corner
@@ -16,6 +16,14 @@ source [file dirname [info script]]/columns.tcl
 # slow corner's latency up to its mux at the fast corner too. The shift
 # sessions mend the scan paths, the capture sessions the data paths between
 # the phases and the ports.
+#
+# The sessions edit in turn and only the last one routes, every edit at
+# once: on this top each detailed route, however small the change, passes
+# over the whole die (about 50 minutes at 6 threads, and 100 with its
+# repair passes), so a route per session would take over eight hours. A
+# session after the first times the nets that no session has touched on
+# the extraction of the detailed route, and the touched nets, listed in
+# each session's .touched file, on placement estimates.
 set session $::env(TOP_ECO_SESSION)
 set sessions {
   extract      {7_route {}}
@@ -27,6 +35,7 @@ set sessions {
 }
 lassign [dict get $sessions $session] input output corners
 set mode [lindex [split $session _] 0]
+set last_session [expr { $session eq "capture_slow" }]
 
 # A trial may start from another routed database with its SPEF
 # (TOP_ECO_INPUT), or time func with its own SDC (TOP_ECO_SDC)
@@ -48,6 +57,30 @@ if { $session eq "extract" } {
   puts "step: wrote $build_dir/$input.spef"
   exit
 }
+
+# Open a session's input whose edits are not yet routed: the nets that no
+# session has touched take the extraction of the detailed route, the
+# touched ones placement estimates. As in load_extracted, the parasitics
+# come ahead of the SDC, which counts the port budgets from the clock
+# arrivals.
+proc load_edited { name base corners } {
+  global build_dir
+  set filtered $build_dir/$name.kept.spef
+  puts [exec python3 $::env(FLOW_COMMON)/spef_filter.py $build_dir/$base.spef $filtered \
+    $build_dir/$name.touched]
+  read_db $build_dir/$name.odb
+  set_wire_parasitics
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $filtered
+  }
+  set ::clock_tree_built 1
+  read_constraints
+  set_wire_parasitics
+}
+
+# A session's output starts without the lists of an earlier run
+file delete $build_dir/$output.touched $build_dir/$output.extracted
 
 # Margins and the hold-buffer cap
 set setup_margin 10
@@ -71,7 +104,16 @@ if { $mode eq "func" && [info exists ::env(TOP_ECO_SDC)] } {
   set ::env(SDC_FILE) constraints/tsu/$mode.sdc
 }
 read_top_liberty $corners
-load_extracted $input $corners
+# The routed and extracted stage that the input's unrouted edits start from
+if { [file exists $build_dir/$input.touched] } {
+  set file [open $build_dir/$input.extracted r]
+  set extracted [string trim [read $file]]
+  close $file
+  load_edited $input $extracted $corners
+} else {
+  set extracted $input
+  load_extracted $input $corners
+}
 if { $mode eq "shift" } {
   hold_scan_en_at_flops
 }
@@ -309,11 +351,36 @@ puts "step: [llength $touched] nets to route again"
 
 report_top_cell_shares
 
-# A session without edits passes its database and SPEF on
-if { [llength $touched] == 0 } {
+# The nets touched by this session and the ones before, for the sessions
+# after it and for the route
+set touched_names [dict create]
+if { [file exists $build_dir/$input.touched] } {
+  set file [open $build_dir/$input.touched r]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if { $name ne "" } {
+      dict set touched_names $name 1
+    }
+  }
+  close $file
+}
+foreach net $touched {
+  dict set touched_names [$net getName] 1
+}
+proc write_touched { name names extracted } {
+  global build_dir
+  set file [open $build_dir/$name.touched w]
+  puts -nonewline $file [join [dict keys $names] "\n"]
+  close $file
+  set file [open $build_dir/$name.extracted w]
+  puts $file $extracted
+  close $file
+}
+
+# A session without edits passes its database on
+if { [llength $touched] == 0 && !$last_session } {
   puts "step: nothing to route"
   save_stage $output
-  file copy -force $build_dir/$input.spef $build_dir/$output.spef
+  write_touched $output $touched_names $extracted
   exit
 }
 
@@ -329,6 +396,16 @@ if { $stop eq "global" } {
 }
 destroy_wires $touched
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco_$session.rpt
+
+# Sessions before the last keep their edits unrouted, with their global
+# route, for the next
+if { !$last_session } {
+  save_stage $output
+  write_touched $output $touched_names $extracted
+  puts "step: [dict size $touched_names] nets touched so far, routed by the last session"
+  exit
+}
+puts "step: [dict size $touched_names] nets touched by the sessions, to route"
 if { $stop eq "detail" } {
   estimate_parasitics -global_routing
   report_mode_slack global $mode $corners
