@@ -32,6 +32,7 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top clock tree, third structure`_     top     global rt   -127.9    -7,447    -68.6 FF   0         --     5,389
 `Top route, third structure`_          top     route       --        --        --         0         178    5,389
 `Top route, third structure`_          top     route       -74.1     -4,079    -38.1 FF   0         0      --
+`Top clock tree, pin buffers`_         top     global rt   -105.2    -6,944    -20.3 FF   0         --     5,223
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst
@@ -55,3 +56,4 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 .. _Top rebuild by make: top_rebuild.rst
 .. _Top clock tree, third structure: top_clock_third.rst
 .. _Top route, third structure: top_route_third.rst
+.. _Top clock tree, pin buffers: top_clock_pinbuf.rst
