@@ -307,6 +307,7 @@ signoff: tile-gds tile-views
 	signoff run signoff/tsu_tile.toml --out build/signoff/tsu_tile
 	signoff run signoff/tsu_tile_shift_ir.toml --only bench,power,ir --out build/signoff/tsu_tile_shift_ir
 	$(MAKE) --no-print-directory top-gds
+	$(MAKE) --no-print-directory own-chain-summaries
 	signoff run signoff/tsu.toml --out build/signoff/tsu
 	signoff run signoff/tsu_shift_ir.toml --only bench,power,ir --out build/signoff/tsu_shift_ir
 	$(MAKE) --no-print-directory own-checks

@@ -85,3 +85,96 @@ global route wires. As
 on the third structure, they are left to the ECO stage's setup repair on
 extracted wires, which took the third structure's route from -74.1 ps
 here to -22.9 ps before its first edit.
+
+Detailed route and ECO
+----------------------
+
+``make build/tsu_r4/7_route.odb TOP=build/tsu_r4 TOP_ROUTE_DIRTY=1``: the
+router ends with 0 violations after 7 passes (14,546 after the first, 1,410
+after the second), every net routed, in 7,364 s at 6 threads. The setting
+``TOP_ROUTE_DIRTY=1`` only lets the stage save with markers left; none
+were left.
+
+``make top-gds TOP=build/tsu_r4 TOP_ROUTE_DIRTY=1`` then runs the ECO stage
+with its sessions editing in turn (commit 779d6f1). Figures of the
+sessions, on the extraction of the detailed route for the nets that no
+session has touched and placement estimates for the rest:
+
+.. csv-table::
+   :header: "session", "before", "after its edits", "hold cells added"
+   :widths: 20, 30, 30, 20
+
+   "func, SS", "setup -21.0, hold +4.3", "setup -3.9, hold +5.4", "826"
+   "func, FF", "hold -19.5", "hold -7.7 (4 endpoints short)", ""
+   "shift, FF", "hold -99.8", "hold -63.8 (2 short)", "211"
+   "shift, SS", "hold -68.3", "hold -92.0 (1 short)", "3"
+   "capture, FF", "hold -53.4", "hold -63.8 (57 short)", "1,368"
+   "capture, SS", "hold -68.3", "hold -92.0 (3 short)", "0"
+
+The ``func`` session's clock ECO, on the extracted wires (SS / FF, ps):
+
+.. csv-table::
+   :header: "column", "offset before", "offset after", "clk leg, pin buffers", "ring_clk pins after clk pins, from the muxes"
+   :widths: 10, 20, 20, 25, 25
+
+   "0", "41.5 / 32.7", "8.1 / 18.4", "BUFx4, BUFx5", "-10.9 / -5.6"
+   "1", "28.0 / 13.4", "16.2 / 9.6", "BUFx6f, BUFx10", "-1.2 / +0.2"
+   "2", "18.9 / 7.6", "18.9 / 7.6 (kept)", "BUFx12f, BUFx12f", "+1.1 / +0.3"
+   "3", "27.7 / 18.5", "12.5 / 11.6", "BUFx8, BUFx10", "-1.8 / -1.2"
+
+Every column's ``func`` offsets are inside the 0 to 25 ps window at both
+corners, and the tile ``clk`` pins' slew is 25 to 33 ps at TT on every
+choice that the search tried (97 to 121 ps on the third structure). Column
+0's ``ring_clk`` path cannot be slowed as far as its ``clk`` path: BUFx2
+and BUFx3 legs break the slew target, so its ``ring_clk`` pins stay 10.9 ps
+early at SS (review finding C8).
+
+The capture sessions show the open class. On the extracted wires the
+``capture`` offsets are -32.7 to 5.0 ps at FF and -43.5 to 2.3 ps at SS:
+each tile column takes its phase through its own phase trunk, the top's
+registers phase 0 through the phase 0 trunk, and on the global route the
+phase trunks took part of their length on M2 (``phase1_trunk_root``: 96 µm
+of M2 guides), where the tree stage had them equal within 4 ps (review
+findings C1 and C2). The capture session's hold repair then pays for the
+later tiles with 1,368 hold cells on the top-to-tile paths. The shift and
+capture misses that remain are ``fill_valid[2]`` of the spill arbiter's
+row 0 relay, a scan step from ``u_node_retime6`` into a register that five
+lift buffers hang about 210 ps later on column 3's branch, and 56 paths
+from tile 6 into its request skid in the north band, whose bins had no
+room for the delay cells.
+
+The last session then took out the wires of all 39,965 signal and clock
+nets and routed them again from their guides (commit 779d6f1): 0 router
+violations, no antenna violation, every net routed, 7,436 s for the session
+at 6 threads. Finish and the flow's final timing followed (``make top-gds``
+ran 8,425 s from the ECO's extraction to the layout picture).
+
+Final timing (flow's ``final_timing`` stage on the finish stage's
+extraction, tiles by their views):
+
+.. csv-table::
+   :header: "mode, corner", "setup (ps)", "hold (ps)", "offsets (ps)", "skew, ``clk`` or phase 0 (ps)"
+   :widths: 20, 20, 15, 25, 20
+
+   "func, SS", "-62.7 (TNS -585.3)", "-36.5", "-22.8 to 25.0", "103.3"
+   "func, FF", "+149.1", "-29.9", "-3.7 to 16.9", "72.7"
+   "shift, SS", "+143.0", "+19.8", "--", "100.9"
+   "shift, FF", "+484.4", "-25.5", "--", "51.4"
+   "capture, SS", "+136.5", "-12.9", "-24.5 to 26.1", "111.5"
+   "capture, FF", "+477.8", "-29.9", "-4.9 to 20.1", "63.8"
+
+Clock pin slew at most 107.3 ps at SS and 94.9 ps at FF, at the clock
+gate of ``u_hit_broadcast``; hold buffers 7,993, 14.89% of the top's cell
+area.
+
+Rerouting every net undid the clock ECO: column 0's tile ``clk`` pins
+moved from 303.8 ps to 340.9 ps at SS and its ``func`` offset from 8.1 ps
+to -22.8 ps, since the clock nets took new wires after the ECO had set
+the leg and pin buffers on the old ones. The last session must keep the
+clock nets' wires and reroute only the signal nets, or the clock ECO must
+run on the final route; neither has been run. The top's ``signoff run``
+has not been run on this database.
+
+.. image:: images/tsu_routed_pinbuf.png
+   :width: 640
+   :alt: Routed top with the tile pin buffers

@@ -26,7 +26,7 @@ define own_check
 	@mkdir -p $(OWN)/logs
 	@echo "own check $(1)"
 	@set -o pipefail; $(2) 2>&1 | tee $(OWN)/logs/$(1).log | \
-		{ grep --line-buffered -E '^(step|check|scan_shift|reset_x|check_|flat_timing|write_phase_maps)' || true; }
+		{ grep --line-buffered -E '^(step|check|scan_shift|reset_x|check_|flat_timing|write_phase_maps|write_chain_summary)' || true; }
 endef
 
 OWN_CHECKS := own-phase-maps own-scan-shift own-scan-shift-tile own-reset-x own-reset-x-netlist \
@@ -58,6 +58,15 @@ $(PHASE_MAPS) &: $(TOP_CHAIN_MAP) $(TILE_CHAIN_MAP) scripts/write_phase_maps.tcl
 
 .PHONY: own-phase-maps
 own-phase-maps: $(PHASE_MAPS)
+
+# One row a chain for each phase, committed in doc/chain_maps and held
+# equal to this build by sign-off's rebuilt check
+PHASE_SUMMARIES := $(foreach phase,0 1 2 3,$(OWN)/chain_maps/chain_summary_phase$(phase).csv)
+$(PHASE_SUMMARIES) &: $(PHASE_MAPS) scripts/write_chain_summary.tcl scripts/chain_map_read.tcl
+	$(call own_check,write_chain_summary,tclsh scripts/write_chain_summary.tcl $(OWN)/chain_maps $(OWN)/chain_maps)
+
+.PHONY: own-chain-summaries
+own-chain-summaries: $(PHASE_SUMMARIES)
 
 # Scan shift through every chain of the top, all four phases
 .PHONY: own-scan-shift

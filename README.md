@@ -62,10 +62,24 @@ is recorded in `runs/`, and each figure below names its run and commit.
   about 5.8% of the area on its own.
 - **Top: routed clean.** With the grid stage moving the edge pins off the
   first rail row's stacks (97bd23a), a make build from synthesis routes
-  with 0 router markers, every net routed, no antenna violation (setup
-  -74.1 ps at SS and hold -38.1 ps at FF on its global route; run record
-  "Top route, third structure"). The ECO, finish and sign-off have not run
-  on it.
+  with 0 router markers, every net routed, no antenna violation (run record
+  "Top route, third structure").
+- **Top: fourth attempt on the tile clock pins, routed and through the
+  ECO, not signed off.** Commits facf393 to 779d6f1 (run record "Top clock
+  tree, pin buffers", trial `build/tsu_r4` on the placed stages of the
+  97bd23a build): a buffer beside each tile clock pin puts the legs on M7,
+  the tile `clk` pins' slew falls from 97 to 121 ps to 25 to 33 ps at TT,
+  and the ECO's clock balance sets every column's `func` offset inside
+  0 to 25 ps on the extracted wires (8.1 to 18.9 ps at SS). The ECO's
+  sessions now edit in turn and the last one routes once. That last route
+  took out every net's wires and routed them again (0 markers, no antenna
+  violation), which moved the clock wires and undid the balance: final
+  `func` setup -62.7 ps at SS, hold -36.5 ps at SS and -29.9 ps at FF,
+  offsets -22.8 to 25.0 ps, skew 103.3 ps at SS; `capture` offsets -24.5
+  to 26.1 ps, since the phase trunks take part of their length on M2.
+  Sign-off has not run on it.
+- **Tile: signed off again with signoff 1.6d** on the build of 40189f6:
+  SIGNOFF PASS, 28 checks passed; IR drop in scan shift 0.20% at 6.69 mW.
 - **RTL freeze: declared** at commit 24826bd, with the tile outline that
   54% utilization gives: die 89.802 x 89.640 um (8,049.9 um2), core
   88.722 x 88.560 um (specification, "RTL freeze"). A later RTL change
@@ -80,7 +94,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | Tile: synthesis to GDS, timing ECO, LEF and Liberty at three corners | done |
 | Tile: `signoff run` | SIGNOFF PASS |
 | Top: synthesis, floorplan, grid, placement, global route | tile origins on the track grids, no M7 reserve, rail stacks two cuts wide: 0 overflow after the tree and all repairs (8d9f3fa); edge pins moved off the first rail row's stacks (97bd23a, not yet routed) |
-| Top: clock tree, repair, route, finish | third structure (trunks on M6 and M7, lifted registers) in the flow; detailed route of 8d9f3fa ends with 178 edge markers; the ECO stage's func session is recorded in the run record "Top route, third structure"; finish not run on it |
+| Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); finish and final timing run on the trial (run record "Top clock tree, pin buffers"); the last route must keep the clock wires |
 | Top: GDS, `signoff run` | GDS; SIGNOFF FAIL, 8 checks pending |
 | Own checks (`make own-checks`) | flat timing now measures skew per clock and phase and offsets per column; on the first-pass top hold-buffer area (14.73%) and flat timing fail, and the chain map fails on 16 tree steps without a lockup latch, which the new stitching adds; `make own-checks-bad` passes (19 bad inputs) |
 | RTL freeze | declared at 24826bd, tile die 89.802 x 89.640 um |
@@ -122,15 +136,15 @@ Murphi models need the Debian package `rumur`.
 
 | command | what it does | time (6 threads) |
 |---|---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 14 min (clean checkout of commit 516cd94, empty HOME, `SIGNOFF_JOBS=6`, beside a top route at 6 threads): 4 passed, 0 failed |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 18 min (clean checkout of commit 779d6f1, empty HOME, `SIGNOFF_JOBS=6`, beside a top route at 6 threads): 4 passed, 0 failed |
 | `make tile-place` | tile synthesis to a placed, scan-stitched database | 4 min |
 | `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 46 min from synthesis (commit 40189f6), 31 of them in routing |
 | `make top-place`, `make top-grt` | top synthesis, floorplan, grid, placement, global route | 5 min at 8 threads to the placed top (commit 9f2c10e); the placement global route 3.5 min at 4 |
-| `make top-gds` | top clock tree, repair, global and detailed route, finish, timing by mode and corner, layout picture | not timed end to end; at 8 threads on the third structure (8d9f3fa): clock tree 17 min, repair and test-mode hold 7 min, global route 10 min, detailed route 87 min for 9 passes (`TOP_ROUTE_ITERATIONS=8 TOP_ROUTE_DIRTY=1`, which let the stage save with its markers) |
-| `make top-eco` | the timing ECO on the routed top, one session in func and one per test mode and corner | not run end to end |
+| `make top-gds` | top clock tree, repair, global and detailed route, ECO, finish, timing by mode and corner, layout picture | at 6 threads on the pin buffer trial (facf393 to 779d6f1): clock tree 15 min, repair and test-mode hold 7 min, global route 10 min, detailed route 123 min for 7 passes, ECO 140 min, finish and final timing 8 min |
+| `make top-eco` | the timing ECO on the routed top, one session in func and one per test mode and corner, the last routing every edit | 2 h 20 min at 6 threads on the pin buffer trial (779d6f1), 2 h 4 min of it in the last session's route |
 | `make handoff` | every hand-off view of both levels and their manifest, from the final databases | 5 min at 2 threads |
 | `make model` | the Murphi protocol models | 10 min |
-| `make signoff` | every level to GDS, `signoff run` on each, then the project's own checks | hours; the top's `signoff run` alone took 27 min on 12 cores |
+| `make signoff` | every level to GDS, `signoff run` and the scan-shift IR configuration on each, the chain summaries, then the project's own checks | hours; the tile's `signoff run` took 19.4 min at `-j 6` (1.6d), the top's 27 min on 12 cores on the first pass |
 
 Every stage saves a database under `build/` and reruns only when the content
 of its inputs changes. Make `build/` a link to a scratch disk if you like.
