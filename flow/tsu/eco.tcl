@@ -416,20 +416,29 @@ if { $stop eq "detail" } {
   puts "step: stopped ahead of the detailed route (TOP_ECO_STOP=detail)"
   exit
 }
-# Route every net again from its global route, not only the touched ones.
-# On the third structure's clean route, the ECO's detailed route of the
-# 1,986 touched nets stopped in its third pass with DRT-1231 (a scan flop's
-# SE pin without an access point, on a net that it had not touched), after
-# 105 minutes; a route of every net from the guides takes about as long,
-# and the route stage's run of it on this placement ended clean.
-set signal_nets {}
+# Route every signal net again from its global route, not only the touched
+# ones. On the third structure's clean route, the ECO's detailed route of
+# the 1,986 touched nets stopped in its third pass with DRT-1231 (a scan
+# flop's SE pin without an access point, on a net that it had not touched),
+# after 105 minutes; a route of every net from the guides takes about as
+# long. Clock nets that no session touched keep their wires: on the pin
+# buffer trial a reroute of every net moved column 0's tile clk pins 37 ps
+# at SS and undid the clock ECO, which had set the legs and pin buffers on
+# the old wires.
+set rerouted {}
+set kept_clock 0
 foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} } {
-    lappend signal_nets $net
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
   }
+  if { [$net getSigType] eq "CLOCK" && ![dict exists $touched_names [$net getName]] } {
+    incr kept_clock
+    continue
+  }
+  lappend rerouted $net
 }
-destroy_wires $signal_nets
-puts "step: wires of all [llength $signal_nets] signal and clock nets taken out, routed again from their guides"
+destroy_wires $rerouted
+puts "step: wires of [llength $rerouted] nets taken out, routed again from their guides; $kept_clock untouched clock nets keep theirs"
 set_routing_layers -signal M2-M7 -clock M6-M7
 route_and_extract $session $output $corners
 report_mode_slack after $mode $corners
