@@ -254,7 +254,11 @@ Chain maps
 ~~~~~~~~~~
 
 The chain maps are traced on the final databases of both levels, one file
-for each phase. ``chain_summary_phase<k>.csv`` has one row for each chain:
+for each phase. ``chain_summary_phase<k>.csv`` has one row for each chain.
+The repository keeps the summaries in ``doc/chain_maps``, written by
+``scripts/write_chain_summary.tcl`` from the pin buffer trial's final
+netlists (run record "Top clock tree, pin buffers"); sign-off's ``rebuilt``
+check holds them equal to each new build. Their columns:
 
 ====================  ===============================================================
 column                meaning

@@ -172,7 +172,7 @@ moved from 303.8 ps to 340.9 ps at SS and its ``func`` offset from 8.1 ps
 to -22.8 ps, since the clock nets took new wires after the ECO had set
 the leg and pin buffers on the old ones. The last session now keeps the
 wires of every clock net that no session touched and reroutes the rest
-(the commit after this record); that route has not been run yet.
+(commit 98001ae); that route has not been run yet.
 
 .. image:: images/tsu_routed_pinbuf.png
    :width: 640
