@@ -34,6 +34,7 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top route, third structure`_          top     route       -74.1     -4,079    -38.1 FF   0         0      --
 `Top clock tree, pin buffers`_         top     global rt   -105.2    -6,944    -20.3 FF   0         --     5,223
 `Top clock tree, pin buffers`_         top     route       -62.7     -585      -36.5      0         0      5,474
+`Top clock tree, pin buffers`_         top     sign-off    -93.1     --        -29.9 FF   0         0      5,474
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst

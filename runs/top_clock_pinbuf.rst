@@ -177,3 +177,48 @@ wires of every clock net that no session touched and reroutes the rest
 .. image:: images/tsu_routed_pinbuf.png
    :width: 640
    :alt: Routed top with the tile pin buffers
+
+Sign-off
+--------
+
+``signoff run signoff/tsu.toml -j 12`` (signoff 1.6d) on the trial's final
+database, GDS and netlist, with the tile of "Tile rebuilt by make":
+SIGNOFF FAIL, 20 checks passed, 1,334 s. The tool's lines that decided::
+
+   FAIL  rtl          fail pending/registers: nothing fails under the pending row tsu:rtl:registers: remove the row
+   FAIL  routing      fail pending/*: nothing fails under the pending row tsu:routing:*: remove the row
+   FAIL  drc          fail pending/*: nothing fails under the pending row tsu:drc:*: remove the row
+   FAIL  lvs          fail pending/shorts: nothing fails under the pending row tsu:lvs:shorts: remove the row
+   FAIL  clocks       fail pending/slew/*/TT: nothing fails under the pending row tsu:clocks:slew/*/TT: remove the row
+   FAIL  crossings    fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ring_master.chain_out_valid (ring_clk) to scan_out[4] (clk)
+   FAIL  constrained  fail crossings/func: clk to ring_clk: no bound on the paths to u_ring_master/chain_out_data[15]$_DFF_P_/SI, u_ring_master/port_out_data[15]$_DFF_P_/SI and 1 more
+   OPEN  slack        fail setup/func/SS: -0.093084 ns, fill_valid to u_spill_arbiter/u_fill_link_end/gen_buffer[3].u_buffer_gate/u_icg/ENA; 22 of 18388 endpoints miss
+   OPEN  electrical   fail slew/func/SS: 209 pins over; worst u_ring_clk_mux_top/u_mux_column3/B1 1.263 ns (at most 0.32)
+   FAIL  record       (figures moved from the first pass's)
+
+Routing, DRC (0 violations), LVS (traced to the cells' pins), the clock
+checks (clock pin slew 36.9 ps at TT) and the RTL comparison pass on this
+database, so their pending rows are taken out. Other figures: IR drop
+1.74% per rail on the functional workload (limit 1.9% at the top), power
+41.76 mW, 35,884 placed cells, 5,473.5 µm² of cell area.
+
+The two new failures come from the chain order of this build, where
+chains 4 and 6 begin and chain 4 ends on ring master registers on
+``ring_clk``: the crossing from ``chain_out_valid`` to ``scan_out[4]`` now
+has its ``[[crossing]]`` entry, and the functional SDC bounds the scan
+inputs into ``ring_clk`` registers to one ``clk`` period, as the other
+``clk`` to ``ring_clk`` crossings are, in place of cutting them.
+
+Misses left, with their causes (``signoff/pending``):
+
+- setup at SS, -93.1 ps on 22 endpoints: north and east inputs
+  (``fill_valid``, ``req*_ready``) into the enables of their clock gates,
+  whose clock pins sit about 100 ps above the mean register arrival that
+  the port budgets count from;
+- hold, -29.9 ps at FF in ``func`` (47 endpoints), ``shift`` (54) and
+  ``capture`` (94), -12.9 ps at SS in ``shift`` and ``capture``: spill
+  chain steps across the middle channel and the capture paths that the
+  ECO's 2% cap and full bins left, all rerouted after the repair;
+- slew, 209 pins over 320 ps at SS: the ``scan_mode`` port's net reaches
+  the clock muxes of every column without a buffer, since every mode holds
+  ``scan_mode`` by case analysis and the repairs leave constant nets alone.

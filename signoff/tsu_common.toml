@@ -87,6 +87,13 @@ modes = ["func"]
 reason = "the functional SDC cuts the scan inputs, since scan_en is low in functional mode and a tile's scan input then reaches only the unselected SI pin of its chain's first flop"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ring_master.chain_out_valid"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "chain 4 ends on the ring master's ring_clk register; the functional SDC cuts the scan outputs, since scan_en is low in functional mode and scan_out carries no data, and in shift the register runs on phase 0 with the rest of its chain"
+
+[[crossing]]
 scheme = "static"
 from = ["scan_mode"]
 reason = "scan_mode is static in every mode, and its synchronizer in shift_phase only orders the first phase edges"

@@ -77,7 +77,13 @@ is recorded in `runs/`, and each figure below names its run and commit.
   `func` setup -62.7 ps at SS, hold -36.5 ps at SS and -29.9 ps at FF,
   offsets -22.8 to 25.0 ps, skew 103.3 ps at SS; `capture` offsets -24.5
   to 26.1 ps, since the phase trunks take part of their length on M2.
-  Sign-off has not run on it.
+  `signoff run` on it (run record "Top clock tree, pin buffers"): SIGNOFF
+  FAIL with 20 checks passed; routing, DRC, LVS, the clock checks (clock
+  pin slew 36.9 ps at TT) and the RTL comparison pass, IR drop 1.74% at
+  41.76 mW; setup -93.1 ps at SS (inputs into clock gate enables), hold
+  -29.9 ps at FF, 209 slew misses on the unbuffered `scan_mode` net, and
+  two new failures from this build's chain order (a crossing entry and a
+  bound in the functional SDC, now added).
 - **Tile: signed off again with signoff 1.6d** on the build of 40189f6:
   SIGNOFF PASS, 28 checks passed; IR drop in scan shift 0.20% at 6.69 mW.
 - **RTL freeze: declared** at commit 24826bd, with the tile outline that
@@ -95,7 +101,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | Tile: `signoff run` | SIGNOFF PASS |
 | Top: synthesis, floorplan, grid, placement, global route | tile origins on the track grids, no M7 reserve, rail stacks two cuts wide: 0 overflow after the tree and all repairs (8d9f3fa); edge pins moved off the first rail row's stacks (97bd23a, not yet routed) |
 | Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); finish and final timing run on the trial (run record "Top clock tree, pin buffers"); the last route must keep the clock wires |
-| Top: GDS, `signoff run` | GDS; SIGNOFF FAIL, 8 checks pending |
+| Top: GDS, `signoff run` | pin buffer trial: SIGNOFF FAIL, 20 checks passed; routing, DRC, LVS and clocks pass; setup, hold and slew open (`signoff/pending`) |
 | Own checks (`make own-checks`) | flat timing now measures skew per clock and phase and offsets per column; on the first-pass top hold-buffer area (14.73%) and flat timing fail, and the chain map fails on 16 tree steps without a lockup latch, which the new stitching adds; `make own-checks-bad` passes (19 bad inputs) |
 | RTL freeze | declared at 24826bd, tile die 89.802 x 89.640 um |
 | IR drop in scan shift | configurations `signoff/tsu_shift_ir.toml` and `signoff/tsu_tile_shift_ir.toml`, on the bench run `shift_power` |
@@ -108,7 +114,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | setup at SS, tile | >= 0, 1.0 GHz | +13.6 ps (sign-off) | Tile rebuilt by make, 40189f6 |
 | hold at SS, TT and FF, tile | >= 0 | +7.2 ps at FF (sign-off) | Tile rebuilt by make, 40189f6 |
 | placed setup at SS, top | within 5% of the period | -4.7 ps, one endpoint | Top placement on the fixed RTL (trial E), 863f10f |
-| setup and hold, top | >= 0 in every mode | func SS setup -261.5 ps, hold -62.8 ps FF in func, -116.4 ps SS in shift and capture (sign-off timing checks on the first-pass top) | Top constraints, first-pass databases of f720607 with the constraints of 2cf08b2 |
+| setup and hold, top | >= 0 in every mode | func SS setup -93.1 ps on 22 endpoints; hold -29.9 ps at FF in func, shift and capture, -12.9 ps at SS in shift and capture (sign-off) | Top clock tree, pin buffers, facf393 to 779d6f1 |
 | throughput | >= 500 nodes per ray per 1,000 cycles | 533.6 (3,735.2 per 1,000 cycles, 7 rays) | bench, 24826bd |
 | node in to request out | <= 8 cycles | 7 | bench, 24826bd |
 | tile cells | about 27,000 | 26,472 at `RAYS` = 7 (synthesis) | `make cell-count`, 96cba80 |
@@ -116,15 +122,15 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | tile utilization | 54% | 54.12% at the floorplan | Tile sign-off after the ECO, a87ce15 |
 | tile outline | square to 1.2:1 | 89.802 x 89.640 um | Tile sign-off after the ECO, a87ce15 |
 | SLVT share | <= 25% per level | tile 0%; top 0% at synthesis | Tile sign-off after the ECO, a87ce15 |
-| hold buffers | < 8% of cell area | tile 4.15% (own check on the rebuilt tile); top 14.73% on the routed first-pass top (own check), 16.89% before routing with the third clock structure (flow's count) | Tile rebuilt by make, 40189f6; Top sign-off, first full run, f720607; Top clock tree, third structure, 8d9f3fa |
-| clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top 143.9 ps for clk at SS in flat timing on the first pass; 91.2 ps at SS and 55.3 ps at FF at the tree stage of the third structure (placement estimate) | Tile sign-off after the ECO, a87ce15; Top sign-off, first full run, f720607; Top clock tree, third structure, 8d9f3fa |
-| boundary offset | tile 0 to 25 ps before the top | 15.0 to 69.5 ps at SS in func (flat timing, routed first-pass top); 2.9 to 43.8 ps on global route wires and 4.9 to 49.1 ps on the extracted detailed route of the third structure | Top sign-off, first full run, f720607; Top clock tree, third structure and Top route, third structure, 8d9f3fa |
-| clock-pin slew at TT | <= 60 ps | tile 49.8 ps (ECO stage), sign-off clocks check passes; top 335.3 ps on the first pass (sign-off); 268.3 ps at worst and 97.3 to 121.1 ps at the tile clk pins on the extracted route of the third structure, before the ECO's split (ECO stage's report) | Tile rebuilt by make, 40189f6; Top sign-off, first full run, f720607; Top route, third structure, 8d9f3fa |
-| static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.68 mW; top 1.69% (virus, 40.8 mW), 1.04% in scan shift (39.1 mW) | Tile sign-off after the ECO, a87ce15; Tile IR drop in scan shift, bf65bbd; Top sign-off, first full run, f720607 |
+| hold buffers | < 8% of cell area | tile 4.15% (own check on the rebuilt tile); top 14.89% on the pin buffer trial's final database (flow's count, 7,993 cells; own check not run on it), 14.73% on the first pass (own check) | Tile rebuilt by make, 40189f6; Top clock tree, pin buffers, 779d6f1; Top sign-off, first full run, f720607 |
+| clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top, flow's final timing on the pin buffer trial: clk 103.3 ps at SS and 72.7 ps at FF, shift phase 0 100.9 ps at SS, capture phase 0 111.5 ps at SS (own flat timing check not run on it) | Tile sign-off after the ECO, a87ce15; Top clock tree, pin buffers, 779d6f1 |
+| boundary offset | tile 0 to 25 ps before the top | pin buffer trial: 8.1 to 18.9 ps at SS in func after the clock ECO on extracted wires; -22.8 to 25.0 ps at SS in func and -24.5 to 26.1 ps in capture after the ECO's last route rerouted the clock nets (flow's final timing) | Top clock tree, pin buffers, 779d6f1 |
+| clock-pin slew at TT | <= 60 ps | tile 49.8 ps, sign-off clocks check passes; top 36.9 ps, sign-off clocks check passes (pin buffers at the tile clock pins) | Tile rebuilt by make, 40189f6; Top clock tree, pin buffers, facf393 to 779d6f1 |
+| static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.69 mW (signoff 1.6d, today's tile runs); top 1.74% (virus, 41.76 mW) on the pin buffer trial, 1.04% in scan shift (39.1 mW) on the first pass | Tile rebuilt by make, 40189f6; Top clock tree, pin buffers, 779d6f1; Top sign-off, first full run, f720607 |
 | scan chains | <= 800 flops, 5% balance in a tile | tile 8 of 735 or 736, top 9 of 789 or 790 | Tile placement at seven rays; Top placement on the fixed RTL, 863f10f |
 | top outline and channels | bands and channels <= 10 um, die <= 85,640 um2 | 406.782 x 208.980 um (85,009 um2), widest band 9.984 um | Top floorplan on the track grids, 2cf08b2 |
 | top global route | no overflow | 0 after the tree and all repairs | Top rebuild by make, 9f2c10e; Top clock tree, third structure, 8d9f3fa |
-| top routing and DRC | clean | first pass: 3,999 router markers after two passes, 736 DRC markers, 82 shorts (sign-off); third structure: 0 router markers with the edge pins moved (router, no sign-off run) | Top sign-off, first full run, f720607; Top route, third structure, 97bd23a |
+| top routing and DRC | clean | 0 router markers, 0 DRC violations, LVS traced clean (sign-off on the pin buffer trial) | Top clock tree, pin buffers, facf393 to 779d6f1 |
 
 ## Using the repository
 
