@@ -50,12 +50,15 @@ source $constraints/scan_ports.sdc
 if {[info exists ::SIGNOFF_MODE]} {
   set_false_path -from [get_ports scan_in*] -to [get_clocks clk]
   set_false_path -to [get_ports scan_out*]
-  # Chains 4 and 6 begin on ring master registers, on ring_clk. Their scan
-  # inputs, timed against clk, are bounded as the other crossings from clk
-  # to ring_clk are (ring_crossings.sdc), to one clk period without a hold
-  # check.
-  set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*] -to [get_clocks ring_clk]
-  set_false_path -hold -from [get_ports scan_in*] -to [get_clocks ring_clk]
+  # In a netlist with scan flops, chains 4 and 6 begin on ring master
+  # registers, on ring_clk. Their scan inputs, timed against clk, are
+  # bounded as the other crossings from clk to ring_clk are
+  # (ring_crossings.sdc), to one clk period without a hold check. Scan
+  # stitching makes these paths, so the synthesized netlist has none.
+  if {[llength [get_cells -quiet -hierarchical -filter {ref_name =~ SDFH*} *]] > 0} {
+    set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_ports scan_in*] -to [get_clocks ring_clk]
+  }
 } else {
   set_max_delay 5000 -from [get_ports scan_in*]
   set_max_delay 5000 -to [get_ports scan_out*]
