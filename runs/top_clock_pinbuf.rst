@@ -222,3 +222,37 @@ Misses left, with their causes (``signoff/pending``):
 - slew, 209 pins over 320 ps at SS: the ``scan_mode`` port's net reaches
   the clock muxes of every column without a buffer, since every mode holds
   ``scan_mode`` by case analysis and the repairs leave constant nets alone.
+
+After the run, with the crossing entry and the SDC bound added, ``signoff
+run signoff/tsu.toml --only constrained,exceptions,crossings,sdc -j 12`` on
+the same database: all four pass (SIGNOFF PARTIAL, 4 passed, 1,271 s). The
+scan-shift configuration, ``signoff run signoff/tsu_shift_ir.toml --only
+bench,power,ir``: IR drop 1.14% per rail at 39.77 mW (limit 1.9% at the
+top). The tile, with signoff 1.6d on the build of 40189f6: SIGNOFF PASS,
+28 checks passed; in scan shift 0.20% at 6.69 mW.
+
+Own checks on this database (``make own-hold-buffers-top own-chains-top
+own-flat-timing`` with ``TOP_BUILD``, ``OWN`` and ``SIGNOFF_BUILD`` pointed
+at the trial and its sign-off run):
+
+- hold-buffer area: FAIL, 9,722 hold buffers, 18.11% of the top's cell
+  area (limit under 8%); the flow counts 7,993 (14.89%), since it does not
+  count the delay cells of the earlier stages by the same rule;
+- the top's chain map: PASS, 9 chains of 789 and 790 flops;
+- flat timing, ``clk``: skew through the hierarchy 78.3 ps at FF (pass);
+  offsets -1.3 (column 0), 20.5, 17.5 and 12.8 ps at FF in ``func``;
+  ``capture`` offsets -25.9 to 31.4 ps at SS, -2.7 to 24.3 ps at FF; skew
+  of phase 0 116.0 ps at SS in ``shift`` and ``capture``, the other phases
+  47.1 to 82.1 ps; hold fails in every mode (worst -30.5 ps at FF in
+  ``capture``); in ``shift`` the check still finds registers without a
+  rising edge behind the clock gates, as on the first pass. The first
+  ``func`` session at SS stopped reading the SDC while it was being
+  edited, and was run again alone: skew 110.8 ps for ``clk``, offsets
+  -24.0 (column 0), 22.2, 30.4 and 8.3 ps, hold -12.9 ps, setup -86.4 ps
+  in ``clk`` (the inputs into clock gate enables) and -298.4 ps on
+  bounded paths: the new one-period bound from the scan inputs into the
+  ring master's SI pins (about 1,280 ps of delay; the bound is now one
+  ``ring_clk`` period, 5 ns, as the flow bounds every scan port) and
+  -282.4 ps from a ``clk`` register into ``u_ring_reset_sync``'s first
+  stage SI under the existing one-period bound of the ``clk`` to
+  ``ring_clk`` crossings, which sign-off's timing did not report.

@@ -51,12 +51,15 @@ if {[info exists ::SIGNOFF_MODE]} {
   set_false_path -from [get_ports scan_in*] -to [get_clocks clk]
   set_false_path -to [get_ports scan_out*]
   # In a netlist with scan flops, chains 4 and 6 begin on ring master
-  # registers, on ring_clk. Their scan inputs, timed against clk, are
-  # bounded as the other crossings from clk to ring_clk are
-  # (ring_crossings.sdc), to one clk period without a hold check. Scan
-  # stitching makes these paths, so the synthesized netlist has none.
+  # registers, on ring_clk. Their scan inputs, timed against clk, carry
+  # nothing in this mode; they are bounded to one ring_clk and shift phase
+  # period, as the implementation flow bounds every scan port, without a
+  # hold check. One clk period is too short for them: the west-edge input's
+  # 400 ps budget and its wire to the ring master take about 1,280 ps at SS
+  # (own flat timing on the pin buffer trial). Scan stitching makes these
+  # paths, so the synthesized netlist has none.
   if {[llength [get_cells -quiet -hierarchical -filter {ref_name =~ SDFH*} *]] > 0} {
-    set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*] -to [get_clocks ring_clk]
+    set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_in*] -to [get_clocks ring_clk]
     set_false_path -hold -from [get_ports scan_in*] -to [get_clocks ring_clk]
   }
 } else {

@@ -122,8 +122,8 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | tile utilization | 54% | 54.12% at the floorplan | Tile sign-off after the ECO, a87ce15 |
 | tile outline | square to 1.2:1 | 89.802 x 89.640 um | Tile sign-off after the ECO, a87ce15 |
 | SLVT share | <= 25% per level | tile 0%; top 0% at synthesis | Tile sign-off after the ECO, a87ce15 |
-| hold buffers | < 8% of cell area | tile 4.15% (own check on the rebuilt tile); top 14.89% on the pin buffer trial's final database (flow's count, 7,993 cells; own check not run on it), 14.73% on the first pass (own check) | Tile rebuilt by make, 40189f6; Top clock tree, pin buffers, 779d6f1; Top sign-off, first full run, f720607 |
-| clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top, flow's final timing on the pin buffer trial: clk 103.3 ps at SS and 72.7 ps at FF, shift phase 0 100.9 ps at SS, capture phase 0 111.5 ps at SS (own flat timing check not run on it) | Tile sign-off after the ECO, a87ce15; Top clock tree, pin buffers, 779d6f1 |
+| hold buffers | < 8% of cell area | tile 4.15% (own check on the rebuilt tile); top 18.11% on the pin buffer trial's final database (own check, 9,722 cells; the flow counts 14.89%), 14.73% on the first pass (own check) | Tile rebuilt by make, 40189f6; Top clock tree, pin buffers, 779d6f1; Top sign-off, first full run, f720607 |
+| clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top, own flat timing on the pin buffer trial's final netlists: clk 110.8 ps at SS and 78.3 ps at FF, phase 0 116.0 ps at SS in shift and capture, the other phases 47.1 to 82.1 ps | Tile sign-off after the ECO, a87ce15; Top clock tree, pin buffers, 779d6f1 |
 | boundary offset | tile 0 to 25 ps before the top | pin buffer trial: 8.1 to 18.9 ps at SS in func after the clock ECO on extracted wires; -22.8 to 25.0 ps at SS in func and -24.5 to 26.1 ps in capture after the ECO's last route rerouted the clock nets (flow's final timing) | Top clock tree, pin buffers, 779d6f1 |
 | clock-pin slew at TT | <= 60 ps | tile 49.8 ps, sign-off clocks check passes; top 36.9 ps, sign-off clocks check passes (pin buffers at the tile clock pins) | Tile rebuilt by make, 40189f6; Top clock tree, pin buffers, facf393 to 779d6f1 |
 | static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.69 mW (signoff 1.6d, today's tile runs); top 1.74% (virus, 41.76 mW) on the pin buffer trial, 1.04% in scan shift (39.1 mW) on the first pass | Tile rebuilt by make, 40189f6; Top clock tree, pin buffers, 779d6f1; Top sign-off, first full run, f720607 |
