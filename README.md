@@ -26,15 +26,11 @@ is recorded in `runs/`, and each figure below names its run and commit.
   `func` (run record "Tile rebuilt by make"). An earlier rebuild at
   1cc632b reproduced the signed-off tile of a87ce15 to the byte. This tile's
   views are the ones the top uses.
-- **Top: last full sign-off, not signed off.** The first-pass top (route
-  stages of commit f720607, built by hand with the make recipes' settings)
-  gave SIGNOFF FAIL with 21 checks passed and 8 failed (run record "Top
-  sign-off, first full run"). Its misses stand in `signoff/pending`, with
-  the figures of the constraints' rerun on that database (run record "Top
-  constraints"): func setup -261.5 ps at SS on the core reset copies into
-  the spill arbiter, hold -62.8 ps at FF in `func` and -116.4 ps at SS in
-  `shift` and `capture`, clock-pin slew 335.3 ps at TT, 3,999 router
-  markers, 736 DRC markers, 82 shorts.
+- **Top: last full sign-off, not signed off.** The pin buffer trial
+  (last bullet below) gave SIGNOFF FAIL with 20 checks passed; its misses
+  stand in `signoff/pending`. The first pass (f720607, run record "Top
+  sign-off, first full run") had 21 passed and 8 failed, with 3,999 router
+  markers, 736 DRC markers and 82 shorts, all gone on the trial.
 - **Top: third clock structure, rebuilt by make to global route and
   routed.** Commit 8d9f3fa (run record "Top clock tree, third
   structure"): the trunks, legs, delay chains and phase trunks are clock
@@ -50,16 +46,14 @@ is recorded in `runs/`, and each figure below names its run and commit.
   ECO's `func` session on it takes setup at SS from -110.0 to -21.7 ps and
   hold from -100.6 to -28.7 ps at FF before its own route, which was not
   run to the end (run record "Top route, third structure").
-- **Open at the top.** The boundary offsets of a column differ between SS
-  and FF by 17 to 33 ps, more than the 25 ps window in two columns, so no
-  chain length sets them inside it, and the ECO's resizing on extracted
-  wires left them at 5.0 to 48.7 ps. The tile legs run 100 um on M3, since
-  the router counts a tile clock pin as a register's, and give the tile
-  `clk` pins 97 to 121 ps of slew at TT (limit 60); the ECO splits them.
-  Hold buffers are 16.89% of the top's cell area before routing (limit
-  under 8%): the 3,072 node bus inputs each need a hold cell under the
-  interface's 30 ps minimum input delay and the 5% derates, which is
-  about 5.8% of the area on its own.
+- **Open at the top** (pin buffer trial, `signoff/pending`): setup
+  -93.1 ps at SS on inputs into clock gate enables; hold -29.9 ps at FF in
+  every mode; 209 slew misses on the unbuffered `scan_mode` net; the
+  boundary offsets after the ECO's last route (-24.0 to 30.4 ps at SS in
+  `func`, own flat timing), since that route rerouted the clock nets, and
+  in `capture`, since the phase trunks run partly on M2; skew 110.8 ps at
+  SS; hold buffers 18.11% of the top's cell area (limit under 8%), of which
+  the 3,072 node bus inputs' hold cells alone are about 5.8%.
 - **Top: routed clean.** With the grid stage moving the edge pins off the
   first rail row's stacks (97bd23a), a make build from synthesis routes
   with 0 router markers, every net routed, no antenna violation (run record
