@@ -255,4 +255,6 @@ at the trial and its sign-off run):
   ``ring_clk`` period, 5 ns, as the flow bounds every scan port) and
   -282.4 ps from a ``clk`` register into ``u_ring_reset_sync``'s first
   stage SI under the existing one-period bound of the ``clk`` to
-  ``ring_clk`` crossings, which sign-off's timing did not report.
+  ``ring_clk`` crossings, which sign-off's timing did not report. With
+  the 5 ns bound, ``signoff run --only constrained,exceptions,sdc`` on the
+  same database passes all three again (1,219 s).

@@ -90,7 +90,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | Specification, interface, spill and refill protocol, review table | written (`doc/`) |
 | Murphi models of the spill link and the tile pipeline | pass at reduced sizes (`make model`, outside CI) |
 | RTL, both levels, `RAYS` = 7 | bench, coverage (100%) and mutants pass at both levels (control draws 20 of 20); top mutant 97 now caught by `status_clear_bound`; reset cases of the requirements added; the `rtl` difference of the fill link end was a synthesis naming artefact, fixed by mapping memories unwidened (passes on the new synthesis) |
-| Constraints in `func`, `shift`, `capture`, both levels | scan ports cut in `func` at both levels, ring return cut in `shift`, `ring_clk` to `clk` scan steps bounded; exceptions, constrained and sdc pass on the first-pass top |
+| Constraints in `func`, `shift`, `capture`, both levels | scan ports cut in `func` at both levels, ring return cut in `shift`, scan steps between `clk` and `ring_clk` bounded, scan inputs into `ring_clk` registers bounded to 5 ns; exceptions, constrained, crossings and sdc pass on the pin buffer trial (crossings with the 1 ns bound first tried; constrained, exceptions and sdc again with the 5 ns bound; run record "Top clock tree, pin buffers") |
 | Tile: synthesis to GDS, timing ECO, LEF and Liberty at three corners | done |
 | Tile: `signoff run` | SIGNOFF PASS |
 | Top: synthesis, floorplan, grid, placement, global route | tile origins on the track grids, no M7 reserve, rail stacks two cuts wide: 0 overflow after the tree and all repairs (8d9f3fa); edge pins moved off the first rail row's stacks (97bd23a, not yet routed) |
