@@ -22,8 +22,15 @@ source [file dirname [info script]]/columns.tcl
 # over the whole die (about 50 minutes at 6 threads, and 100 with its
 # repair passes), so a route per session would take over eight hours. A
 # session after the first times the nets that no session has touched on
-# the extraction of the detailed route, and the touched nets, listed in
-# each session's .touched file, on placement estimates.
+# the extraction of the detailed route, and the touched nets on placement
+# estimates. Each session lists the nets to route again (.touched) and,
+# among them, those to time on estimates (.estimated): a clock net whose
+# pins stay the same, with only a resized or legalized cell on it, keeps
+# its extraction, since the route gives it the same path on M6 and M7.
+# On the pin buffer trial the estimates of the resized legs and pin
+# buffers put column 0's tiles about 40 ps late in the capture session,
+# which then added 1,368 hold cells for an offset that the final route did
+# not have (capture offsets -24.5 to 26.1 ps at SS there, as in func).
 set session $::env(TOP_ECO_SESSION)
 set sessions {
   extract      {7_route {}}
@@ -58,16 +65,15 @@ if { $session eq "extract" } {
   exit
 }
 
-# Open a session's input whose edits are not yet routed: the nets that no
-# session has touched take the extraction of the detailed route, the
-# touched ones placement estimates. As in load_extracted, the parasitics
-# come ahead of the SDC, which counts the port budgets from the clock
-# arrivals.
+# Open a session's input whose edits are not yet routed: the nets listed
+# as estimated take placement estimates, the rest the extraction of the
+# detailed route. As in load_extracted, the parasitics come ahead of the
+# SDC, which counts the port budgets from the clock arrivals.
 proc load_edited { name base corners } {
   global build_dir
   set filtered $build_dir/$name.kept.spef
   puts [exec python3 $::env(FLOW_COMMON)/spef_filter.py $build_dir/$base.spef $filtered \
-    $build_dir/$name.touched]
+    $build_dir/$name.estimated]
   read_db $build_dir/$name.odb
   set_wire_parasitics
   estimate_parasitics -placement
@@ -80,7 +86,7 @@ proc load_edited { name base corners } {
 }
 
 # A session's output starts without the lists of an earlier run
-file delete $build_dir/$output.touched $build_dir/$output.extracted
+file delete $build_dir/$output.touched $build_dir/$output.estimated $build_dir/$output.extracted
 
 # Margins and the hold-buffer cap
 set setup_margin 10
@@ -206,6 +212,131 @@ proc claim_room { room_var inst bin reach } {
   return 0
 }
 
+# Take a delay cell out by moving its loads to its input net. The resizer's
+# remove_buffers merges the two nets' global routes, which fails on the new
+# nets that have none yet (GRT-0703).
+proc remove_delay_cell { inst } {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if { [llength [$output getBTerms]] > 0 } {
+    error "delay cell [$inst getName] drives a port"
+  }
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Drive a port's net through a chain of buffers, one beside each group of
+# its loads, grouped where their x positions lie more than gap_um apart and
+# chained from the group nearest the port. scan_mode selects the clock at
+# every column and top clock mux along the die's middle. Every mode holds
+# it by case analysis, so repair_design leaves its net alone, and on the pin
+# buffer trial that one unbuffered net, 304 um long, gave the muxes' select
+# pins 1.26 ns of slew at SS: 209 of sign-off's slew misses, with the
+# select inverters' outputs. A chain of 100 um steps keeps each under the
+# limit without timing, which a held net does not get.
+proc buffer_port_chain { port_name master_name { gap_um 40.0 } } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  if { $bterm eq "NULL" } {
+    error "no port $port_name"
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    error "no cell $master_name"
+  }
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y [expr { abs($x - $port_x) }]]
+  }
+  if { [llength $loads] == 0 } {
+    error "port $port_name drives no cell"
+  }
+  set groups {}
+  set group {}
+  set last ""
+  foreach load [lsort -integer -index 3 $loads] {
+    if { $last ne "" && [lindex $load 3] - $last > [ord::microns_to_dbu $gap_um] } {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+    set last [lindex $load 3]
+  }
+  lappend groups $group
+
+  set input $net
+  set index 0
+  foreach group $groups {
+    set inst [odb::dbInst_create $block $master ${port_name}_chain$index]
+    set output [odb::dbNet_create $block ${port_name}_chain$index]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "step: %s chain buffer %d at (%.1f, %.1f) um drives %d pins" $port_name $index \
+      [expr { $x / double([ord::microns_to_dbu 1.0]) }] [expr { $y / double([ord::microns_to_dbu 1.0]) }] \
+      [llength $group]]
+    set input $output
+    incr index
+  }
+  global_connect
+}
+
+# Take out the delay cells on the input paths that miss setup. On the pin
+# buffer trial the north and east inputs into clock gate enables
+# (fill_valid, req*_ready) missed setup by up to 93 ps at SS behind one or
+# two HB4 cells on the port's own net, about 100 ps each, which an earlier
+# stage's hold repair had put there for the registers among the port's
+# loads. With them out, the hold repair below puts delay only on the loads
+# that need it, as it counts each load's setup slack. Only paths from
+# ports: inside the top, a removed cell would cost a hold cell again
+# against the repair's cap.
+proc remove_input_hold_cells {} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  set paths 0
+  foreach found [sta::find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                   -slack_max 0] {
+    set pins [[$found path] pins]
+    if { ![get_property [lindex $pins end] is_port] } {
+      continue
+    }
+    incr paths
+    foreach pin $pins {
+      if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if { ![string match HB* [[$inst getMaster] getName]] } {
+        continue
+      }
+      if { [llength [[[$inst findITerm Y] getNet] getBTerms]] == 0 } {
+        dict set names [$inst getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $names] {
+    remove_delay_cell [$block findInst $name]
+  }
+  puts "step: took out [dict size $names] delay cells from $paths input paths short of setup"
+}
+
 # Take the fillers out and open the global route for the edits, with the
 # route stage's layers and reserves
 remove_fillers
@@ -246,6 +377,8 @@ if { $mode eq "func" } {
     }
   }
   split_slow_clock_nets $clock_slew_target
+  buffer_port_chain scan_mode BUFx6f_ASAP7_75t_R
+  remove_input_hold_cells
 }
 if { "slow" in $corners } {
   puts "step: repair setup"
@@ -296,25 +429,6 @@ foreach key [lsort -dictionary [dict keys $areas]] {
   puts "step: hold cells in the bin at $key um: $count, $without of them without room"
 }
 
-# Take a delay cell out by moving its loads to its input net. The resizer's
-# remove_buffers merges the two nets' global routes, which fails on the new
-# nets that have none yet (GRT-0703).
-proc remove_delay_cell { inst } {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  if { [llength [$output getBTerms]] > 0 } {
-    error "delay cell [$inst getName] drives a port"
-  }
-  foreach iterm [$output getITerms] {
-    if { [$iterm getInst] ne $inst } {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
 foreach name $no_room {
   remove_delay_cell [$block findInst $name]
 }
@@ -352,25 +466,41 @@ puts "step: [llength $touched] nets to route again"
 report_top_cell_shares
 
 # The nets touched by this session and the ones before, for the sessions
-# after it and for the route
-set touched_names [dict create]
-if { [file exists $build_dir/$input.touched] } {
-  set file [open $build_dir/$input.touched r]
-  foreach name [split [string trim [read $file]] "\n"] {
-    if { $name ne "" } {
-      dict set touched_names $name 1
+# after it and for the route, and those of them to time on estimates
+proc read_names { path } {
+  set names [dict create]
+  if { [file exists $path] } {
+    set file [open $path r]
+    foreach name [split [string trim [read $file]] "\n"] {
+      if { $name ne "" } {
+        dict set names $name 1
+      }
     }
+    close $file
   }
-  close $file
+  return $names
 }
+set touched_names [read_names $build_dir/$input.touched]
+set estimated_names [read_names $build_dir/$input.estimated]
+set kept_extraction 0
 foreach net $touched {
-  dict set touched_names [$net getName] 1
+  set name [$net getName]
+  dict set touched_names $name 1
+  if { [$net getSigType] eq "CLOCK" && [dict exists $nets_before $name] \
+         && [dict get $nets_before $name] eq [net_pins $net] && ![dict exists $estimated_names $name] } {
+    incr kept_extraction
+  } else {
+    dict set estimated_names $name 1
+  }
 }
-proc write_touched { name names extracted } {
+puts "step: $kept_extraction touched clock nets with unchanged pins keep their extraction"
+proc write_touched { name names estimated extracted } {
   global build_dir
-  set file [open $build_dir/$name.touched w]
-  puts -nonewline $file [join [dict keys $names] "\n"]
-  close $file
+  foreach {suffix list} [list touched $names estimated $estimated] {
+    set file [open $build_dir/$name.$suffix w]
+    puts -nonewline $file [join [dict keys $list] "\n"]
+    close $file
+  }
   set file [open $build_dir/$name.extracted w]
   puts $file $extracted
   close $file
@@ -380,7 +510,7 @@ proc write_touched { name names extracted } {
 if { [llength $touched] == 0 && !$last_session } {
   puts "step: nothing to route"
   save_stage $output
-  write_touched $output $touched_names $extracted
+  write_touched $output $touched_names $estimated_names $extracted
   exit
 }
 
@@ -401,7 +531,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # route, for the next
 if { !$last_session } {
   save_stage $output
-  write_touched $output $touched_names $extracted
+  write_touched $output $touched_names $estimated_names $extracted
   puts "step: [dict size $touched_names] nets touched so far, routed by the last session"
   exit
 }
@@ -424,21 +554,26 @@ if { $stop eq "detail" } {
 # long. Clock nets that no session touched keep their wires: on the pin
 # buffer trial a reroute of every net moved column 0's tile clk pins 37 ps
 # at SS and undid the clock ECO, which had set the legs and pin buffers on
-# the old wires.
+# the old wires. TOP_ECO_REROUTE=touched keeps the wires of every untouched
+# net, signal nets too (a trial).
+set reroute [expr { [info exists ::env(TOP_ECO_REROUTE)] ? $::env(TOP_ECO_REROUTE) : "signal" }]
+if { $reroute ni {signal touched} } {
+  error "TOP_ECO_REROUTE is $reroute, not signal or touched"
+}
 set rerouted {}
-set kept_clock 0
+set kept 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
-  if { [$net getSigType] eq "CLOCK" && ![dict exists $touched_names [$net getName]] } {
-    incr kept_clock
+  if { ($reroute eq "touched" || [$net getSigType] eq "CLOCK") && ![dict exists $touched_names [$net getName]] } {
+    incr kept
     continue
   }
   lappend rerouted $net
 }
 destroy_wires $rerouted
-puts "step: wires of [llength $rerouted] nets taken out, routed again from their guides; $kept_clock untouched clock nets keep theirs"
+puts "step: wires of [llength $rerouted] nets taken out, routed again from their guides; $kept untouched [expr { $reroute eq "touched" ? "" : "clock " }]nets keep theirs"
 set_routing_layers -signal M2-M7 -clock M6-M7
 route_and_extract $session $output $corners
 report_mode_slack after $mode $corners
