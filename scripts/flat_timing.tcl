@@ -235,6 +235,25 @@ if { [catch {
   step "read $sdc"
   run_quiet "reading $sdc" { read_sdc $sdc }
   set_propagated_clock [all_clocks]
+
+  # In shift, hold scan_en at 1 on the scan flops' SE pins rather than at
+  # the port, as the implementation flow's shift sessions do. The kit's
+  # clock gate model passes no rising edge with SE held at 1, so with the
+  # port held every register behind a clock gate went untimed here, while
+  # sign-off times them. The gates' SE pins are left free and pass both
+  # edges; every scan flop still selects its scan input.
+  if { $mode eq "shift" } {
+    set se_pins {}
+    foreach cell [get_cells -hierarchical -filter "ref_name=~SDF*"] {
+      lappend se_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name==SE"]
+    }
+    if { [llength $se_pins] == 0 } {
+      error "no scan flop to hold in shift"
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $se_pins
+    step "scan_en held at 1 on [llength $se_pins] scan flop SE pins, not at the port"
+  }
   foreach clock [dict get $mode_clocks $mode] {
     if { [llength [get_clocks -quiet $clock]] != 1 } {
       error "$sdc defines no clock $clock"
