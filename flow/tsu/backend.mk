@@ -89,7 +89,8 @@ $(TOP)/7_route.odb: private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES) TOP_ROUTE_DI
 
 # Timing ECO on the routed database, at the route's thread count. The
 # detailed route is extracted in a session of its own, then the ECO runs
-# in func with every corner and in each test mode at one corner a session,
+# in func with every corner (slew and clock net splits, then boundary
+# offsets, then setup and hold, each in a session of its own) and in each test mode at one corner a session,
 # fast first. The sessions edit in turn, and the last one routes every edit
 # at once and stops on any marker.
 TOP_ECO_VIEWS := $(TILE_VIEWS)/tsu_tile_typical.lib
@@ -104,7 +105,17 @@ $(TOP)/7_route.spef: $(TOP)/eco.stamp
 
 $(TOP)/7_route.spef: private TOP_ENV += TOP_ECO_SESSION=extract
 
-$(TOP)/9_1_eco_func.odb: $(TOP)/7_route.spef
+$(TOP)/9_0_eco_split.odb: $(TOP)/7_route.spef
+	$(call top_stage,9_0_eco_split,flow/tsu/eco.tcl)
+
+$(TOP)/9_0_eco_split.odb: private TOP_ENV += TOP_ECO_SESSION=func_split
+
+$(TOP)/9_0_eco_clock.odb: $(TOP)/9_0_eco_split.odb
+	$(call top_stage,9_0_eco_clock,flow/tsu/eco.tcl)
+
+$(TOP)/9_0_eco_clock.odb: private TOP_ENV += TOP_ECO_SESSION=func_clock
+
+$(TOP)/9_1_eco_func.odb: $(TOP)/9_0_eco_clock.odb
 	$(call top_stage,9_1_eco_func,flow/tsu/eco.tcl)
 
 $(TOP)/9_1_eco_func.odb: private TOP_ENV += TOP_ECO_SESSION=func
@@ -129,7 +140,8 @@ $(TOP)/9_eco.odb: $(TOP)/9_4_eco_capture_fast.odb
 
 $(TOP)/9_eco.odb: private TOP_ENV += TOP_ECO_SESSION=capture_slow
 
-TOP_ECO := $(TOP)/7_route.spef $(TOP)/9_1_eco_func.odb $(TOP)/9_2_eco_shift_fast.odb \
+TOP_ECO := $(TOP)/7_route.spef $(TOP)/9_0_eco_split.odb $(TOP)/9_0_eco_clock.odb \
+	$(TOP)/9_1_eco_func.odb $(TOP)/9_2_eco_shift_fast.odb \
 	$(TOP)/9_3_eco_shift_slow.odb $(TOP)/9_4_eco_capture_fast.odb $(TOP)/9_eco.odb
 $(TOP_ECO): private TOP_CORES = $(TOP_ROUTE_CORES)
 $(TOP_ECO): private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES)

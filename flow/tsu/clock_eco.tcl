@@ -114,6 +114,36 @@ proc match_routed_ring_legs { slew_target } {
   }
 }
 
+# Put a BUFx12 right after a column's top mux, by odb edits beside the mux.
+# The resizer's insert_buffer stops with EST-0104 on a session whose
+# untouched nets carry the extraction over placement estimates.
+proc add_top_delay { column } {
+  set block [ord::get_db_block]
+  set mux [$block findInst [top_mux $column]]
+  set net [[$mux findITerm Y] getNet]
+  set index 0
+  while { [$block findInst column${column}_top_delay_eco$index] ne "NULL" } {
+    incr index
+  }
+  set name column${column}_top_delay_eco$index
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$mux getLocation] x y
+  $inst setLocation [expr { $x + round((1.5 + 0.6 * $index) * $dbu) }] $y
+  $inst setPlacementStatus PLACED
+  global_connect
+}
+
 # Set each column's boundary offsets again on extracted wires, by resizing
 # cells that are already placed and routed, so that the timer's trial
 # figures hold after the route: the column's clk leg and the buffers at its
@@ -181,6 +211,37 @@ proc balance_routed_columns { slew_target } {
         }
       }
       replace_cell [get_cells $last] $chain_cell
+    }
+
+    # A column whose top registers stay early with its fastest legs takes
+    # delay buffers after its top mux, one BUFx12 at a time while the
+    # margin grows (about 20 ps at SS and 12 ps at FF each). Their short
+    # nets are timed on placement estimates. The split top clock nets bring
+    # registers forward by up to 50 ps, more than the resizing reaches.
+    set added 0
+    while { [lindex $best 1] < 0.0 && min([lindex $best 2 0], [lindex $best 2 1]) < 0.0 && $added < 6 } {
+      add_top_delay $column
+      set offsets [branch_offsets $column $registers]
+      if { [margin $offsets] <= [lindex $best 1] } {
+        # The resizer's remove_buffers would merge global routes that the
+        # new nets do not have yet (GRT-0703)
+        set load ""
+        foreach iterm [[output_net [top_mux $column]] getITerms] {
+          if { [$iterm isInputSignal] } {
+            set load [$iterm getInst]
+          }
+        }
+        if { $load eq "" || ![string match "column${column}_top_delay*" [$load getName]] } {
+          error "column $column: no added delay buffer after the top mux"
+        }
+        remove_delay_cell $load
+        break
+      }
+      set best [list $leg_cell [margin $offsets] $offsets]
+      incr added
+    }
+    if { $added > 0 } {
+      set chain_cell "$chain_cell, $added BUFx12 added after the top mux"
     }
     lassign [lindex $best 2] slow fast
     puts [format "step: column %d on extracted wires, offset %.1f ps at SS and %.1f ps at FF before, %.1f and %.1f after, clk leg %s, pin buffers %s, last chain cell %s" \

@@ -34,7 +34,9 @@ source [file dirname [info script]]/columns.tcl
 set session $::env(TOP_ECO_SESSION)
 set sessions {
   extract      {7_route {}}
-  func         {7_route 9_1_eco_func {slow typical fast}}
+  func_split   {7_route 9_0_eco_split {slow typical fast}}
+  func_clock   {9_0_eco_split 9_0_eco_clock {slow typical fast}}
+  func         {9_0_eco_clock 9_1_eco_func {slow typical fast}}
   shift_fast   {9_1_eco_func 9_2_eco_shift_fast fast}
   shift_slow   {9_2_eco_shift_fast 9_3_eco_shift_slow slow}
   capture_fast {9_3_eco_shift_slow 9_4_eco_capture_fast fast}
@@ -43,6 +45,8 @@ set sessions {
 lassign [dict get $sessions $session] input output corners
 set mode [lindex [split $session _] 0]
 set last_session [expr { $session eq "capture_slow" }]
+set split_session [expr { $session eq "func_split" }]
+set clock_session [expr { $session eq "func_clock" }]
 
 # A trial may start from another routed database with its SPEF
 # (TOP_ECO_INPUT), or time func with its own SDC (TOP_ECO_SDC)
@@ -69,16 +73,28 @@ if { $session eq "extract" } {
 # as estimated take placement estimates, the rest the extraction of the
 # detailed route. As in load_extracted, the parasitics come ahead of the
 # SDC, which counts the port budgets from the clock arrivals.
+#
+# The first session reads the whole extraction over the estimates, so that
+# the nets that its repairs make or change are estimated from placement.
+# With the extraction alone, the resizer timed them without wires (EST-0027,
+# wire load models), and on the pin buffer trial the split top clock nets
+# then read about 50 ps faster than in the next sessions.
 proc load_edited { name base corners } {
   global build_dir
-  set filtered $build_dir/$name.kept.spef
-  puts [exec python3 $::env(FLOW_COMMON)/spef_filter.py $build_dir/$base.spef $filtered \
-    $build_dir/$name.estimated]
+  if { [file exists $build_dir/$name.estimated] } {
+    set spef $build_dir/$name.kept.spef
+    puts [exec python3 $::env(FLOW_COMMON)/spef_filter.py $build_dir/$base.spef $spef \
+      $build_dir/$name.estimated]
+  } elseif { $name eq $base && [file exists $build_dir/$base.spef] } {
+    set spef $build_dir/$base.spef
+  } else {
+    error "missing $build_dir/$name.estimated"
+  }
   read_db $build_dir/$name.odb
   set_wire_parasitics
   estimate_parasitics -placement
   foreach corner $corners {
-    read_spef -corner $corner $filtered
+    read_spef -corner $corner $spef
   }
   set ::clock_tree_built 1
   read_constraints
@@ -118,7 +134,7 @@ if { [file exists $build_dir/$input.touched] } {
   load_edited $input $extracted $corners
 } else {
   set extracted $input
-  load_extracted $input $corners
+  load_edited $input $input $corners
 }
 if { $mode eq "shift" } {
   hold_scan_en_at_flops
@@ -358,14 +374,17 @@ dict for {key area} $room {
 puts [format "step: %.1f um2 of row area free for new cells in %d bins" \
   [expr { $free / [ord::microns_to_dbu 1.0] ** 2 }] [dict size $room]]
 
-if { $mode eq "func" } {
-  # Boundary offsets on the extracted wires, by resizing the columns' legs
-  # and the last cells of their top delay chains
-  set balance_corners {slow fast}
-  foreach corner $balance_corners {
-    set insertion($corner) [tile_insertion $corner clk]
-  }
-  balance_routed_columns $clock_slew_target
+# The func_split session mends slew, capacitance and fanout, splits the
+# clock nets over the slew target and buffers scan_mode. The func_clock
+# session opens its result afresh, with the nets that these edits made or
+# cut on placement estimates and the rest on the extraction, and sets the
+# boundary offsets; the func session then repairs setup and hold. Within
+# one session the balance saw the split top registers about 40 ps later at
+# SS than the next session did, since a net cut by odb edits kept the wire
+# of its whole extraction, and the resizer's setup repair after the
+# balance's edits in one session stopped with EST-0104, while it runs on a
+# session opened afresh.
+if { $split_session } {
   puts "step: repair slew, capacitance and fanout"
   repair_design -verbose
   # The tile legs and pin buffers are held FIRM since the tree stage. A
@@ -378,83 +397,102 @@ if { $mode eq "func" } {
   }
   split_slow_clock_nets $clock_slew_target
   buffer_port_chain scan_mode BUFx6f_ASAP7_75t_R
+} elseif { $clock_session } {
+  # Boundary offsets, by resizing the columns' legs and pin buffers and the
+  # last cells of their top delay chains, after the splits: the split top
+  # clock nets (up to 200 ps of slew at TT) bring their registers earlier.
+  # On the pin buffer trial the balance ran ahead of them, and column 0's
+  # offset went from 8.1 ps at SS on the balance to -22.8 ps on the final
+  # extraction.
+  set balance_corners {slow fast}
+  foreach corner $balance_corners {
+    set insertion($corner) [tile_insertion $corner clk]
+  }
+  balance_routed_columns $clock_slew_target
   remove_input_hold_cells
 }
-if { "slow" in $corners } {
+set repair_session [expr { !$split_session && !$clock_session }]
+if { "slow" in $corners && $repair_session } {
+  # Sizing and pin swaps only: on a session whose untouched nets carry
+  # the extraction over placement estimates, the resizer's buffering moves
+  # stop with EST-0104
   puts "step: repair setup"
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap" \
+    -skip_buffer_removal -verbose
 }
 
-# Charge the cells added, resized or moved so far to the room map
-set crowded 0
-foreach inst [changed_cells $block $cells_before] {
-  if { ![claim_room room $inst $bin $other_reach] } {
-    incr crowded
+if { $repair_session } {
+  # Charge the cells added, resized or moved so far to the room map
+  set crowded 0
+  foreach inst [changed_cells $block $cells_before] {
+    if { ![claim_room room $inst $bin $other_reach] } {
+      incr crowded
+    }
   }
-}
-puts "step: $crowded new or changed cells found no room within $other_reach bins"
+  puts "step: $crowded new or changed cells found no room within $other_reach bins"
 
-# Repair hold, then take out every delay cell that found no room near its
-# place, and list the endpoints that it leaves short
-puts "step: repair hold"
-set names_before [dict create]
-foreach inst [$block getInsts] {
-  dict set names_before [$inst getName] 1
-}
-repair_hold_capped $hold_margin $hold_buffer_percent
-set delay_cells 0
-set no_room {}
-set areas [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $names_before $name] } {
-    continue
+  # Repair hold, then take out every delay cell that found no room near its
+  # place, and list the endpoints that it leaves short
+  puts "step: repair hold"
+  set names_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
   }
-  incr delay_cells
-  lassign [$inst getLocation] x y
-  set key [format "%.0f,%.0f" [expr { floor($x / $bin) * $room_bin }] [expr { floor($y / $bin) * $room_bin }]]
-  if { ![dict exists $areas $key] } {
-    dict set areas $key {0 0}
+  repair_hold_capped $hold_margin $hold_buffer_percent
+  set delay_cells 0
+  set no_room {}
+  set areas [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $names_before $name] } {
+      continue
+    }
+    incr delay_cells
+    lassign [$inst getLocation] x y
+    set key [format "%.0f,%.0f" [expr { floor($x / $bin) * $room_bin }] [expr { floor($y / $bin) * $room_bin }]]
+    if { ![dict exists $areas $key] } {
+      dict set areas $key {0 0}
+    }
+    lassign [dict get $areas $key] count without
+    if { ![claim_room room $inst $bin $hold_reach] } {
+      lappend no_room $name
+      incr without
+    }
+    dict set areas $key [list [incr count] $without]
   }
-  lassign [dict get $areas $key] count without
-  if { ![claim_room room $inst $bin $hold_reach] } {
-    lappend no_room $name
-    incr without
+  puts "step: hold repair added $delay_cells cells, [llength $no_room] without room"
+  foreach key [lsort -dictionary [dict keys $areas]] {
+    lassign [dict get $areas $key] count without
+    puts "step: hold cells in the bin at $key um: $count, $without of them without room"
   }
-  dict set areas $key [list [incr count] $without]
-}
-puts "step: hold repair added $delay_cells cells, [llength $no_room] without room"
-foreach key [lsort -dictionary [dict keys $areas]] {
-  lassign [dict get $areas $key] count without
-  puts "step: hold cells in the bin at $key um: $count, $without of them without room"
-}
 
-foreach name $no_room {
-  remove_delay_cell [$block findInst $name]
-}
-if { [llength $no_room] > 0 } {
-  puts "step: took out [llength $no_room] delay cells without room"
-}
-
-set path $build_dir/reports/eco_${session}_hold_left.txt
-set file [open $path w]
-set short 0
-foreach found [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                 -slack_max 0 -sort_by_slack] {
-  set pin [$found pin]
-  set x ""
-  set y ""
-  if { ![get_property $pin is_port] } {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    set x [format %.1f [expr { $x / [ord::microns_to_dbu 1.0] }]]
-    set y [format %.1f [expr { $y / [ord::microns_to_dbu 1.0] }]]
+  foreach name $no_room {
+    remove_delay_cell [$block findInst $name]
   }
-  puts $file [format "%-60s %7.1f ps  %s %s" [get_full_name $pin] [expr { 1e12 * [$found slack] }] $x $y]
-  incr short
+  if { [llength $no_room] > 0 } {
+    puts "step: took out [llength $no_room] delay cells without room"
+  }
+
+  set path $build_dir/reports/eco_${session}_hold_left.txt
+  set file [open $path w]
+  set short 0
+  foreach found [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                   -slack_max 0 -sort_by_slack] {
+    set pin [$found pin]
+    set x ""
+    set y ""
+    if { ![get_property $pin is_port] } {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      set x [format %.1f [expr { $x / [ord::microns_to_dbu 1.0] }]]
+      set y [format %.1f [expr { $y / [ord::microns_to_dbu 1.0] }]]
+    }
+    puts $file [format "%-60s %7.1f ps  %s %s" [get_full_name $pin] [expr { 1e12 * [$found slack] }] $x $y]
+    incr short
+  }
+  close $file
+  puts "step: $short endpoints short of hold, listed in $path"
+  report_mode_slack edited $mode $corners
 }
-close $file
-puts "step: $short endpoints short of hold, listed in $path"
-report_mode_slack edited $mode $corners
 
 # Legalize only the new, resized and moved cells
 set changed [changed_cells $block $cells_before]
