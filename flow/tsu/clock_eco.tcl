@@ -240,8 +240,22 @@ proc balance_routed_columns { slew_target } {
       set best [list $leg_cell [margin $offsets] $offsets]
       incr added
     }
+    # Size the last added buffer for the widest margin at both corners: a
+    # BUFx12 moves SS about 8 ps further than FF, and a column's window at
+    # the two corners is narrower than that gap allows at full steps
     if { $added > 0 } {
-      set chain_cell "$chain_cell, $added BUFx12 added after the top mux"
+      set last_added [get_cells column${column}_top_delay_eco[expr { $added - 1 }]]
+      set last_cell BUFx12_ASAP7_75t_L
+      foreach cell {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {
+        replace_cell $last_added ${cell}_ASAP7_75t_L
+        set offsets [branch_offsets $column $registers]
+        if { [margin $offsets] > [lindex $best 1] } {
+          set best [list $leg_cell [margin $offsets] $offsets]
+          set last_cell ${cell}_ASAP7_75t_L
+        }
+      }
+      replace_cell $last_added $last_cell
+      set chain_cell "$chain_cell, $added buffers added after the top mux, the last a $last_cell"
     }
     lassign [lindex $best 2] slow fast
     puts [format "step: column %d on extracted wires, offset %.1f ps at SS and %.1f ps at FF before, %.1f and %.1f after, clk leg %s, pin buffers %s, last chain cell %s" \

@@ -111,11 +111,14 @@ set clock_slew_target 54.0
 set hold_buffer_percent 2
 
 # Room for new cells: the free row area of each 10 um bin, of which new
-# cells may take 70%, within one bin of their place for hold delay cells
-# and five for the rest. Legalizing may move them 50 um.
+# cells may take 70%, within three bins of their place for hold delay
+# cells and five for the rest. Legalizing may move them 50 um. Within one
+# bin, the full bins at the north edge beside tile 6's request skid and at
+# the spill relays took out 52 of the capture session's delay cells on the
+# pin buffer trial, which left 94 endpoints short of hold.
 set room_bin 10.0
 set room_share 0.7
-set hold_reach 1
+set hold_reach 3
 set other_reach 5
 set displacement {50 50}
 
@@ -413,12 +416,10 @@ if { $split_session } {
 }
 set repair_session [expr { !$split_session && !$clock_session }]
 if { "slow" in $corners && $repair_session } {
-  # Sizing and pin swaps only: on a session whose untouched nets carry
-  # the extraction over placement estimates, the resizer's buffering moves
-  # stop with EST-0104
+  # The resizer's setup repair runs first in its session: after other
+  # edits in the same session it stopped with EST-0104
   puts "step: repair setup"
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap" \
-    -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 }
 
 if { $repair_session } {
