@@ -159,10 +159,10 @@ FLAT_TEST_ENV := MODE=func CORNER=slow TILE_COUNT=2 SDC=tests/cases/flat_timing_
 	TILE_SPEF_DIR=tests/cases/flat_timing_tile_spef
 
 .PHONY: own-checks-bad
-own-checks-bad: $(OWN)/tsu_tile_placed.v
+own-checks-bad: $(OWN)/tsu_tile_placed.v $(TILE_CHAIN_MAP)
 	@mkdir -p $(OWN)/bad
 	@awk -F, -v OFS=, '$$1 == 3 && $$2 == 100 { $$2 = 101; print; next } \
-		$$1 == 3 && $$2 == 101 { $$2 = 100 } { print }' $(TILE_BUILD)/chain_map.csv > $(OWN)/bad/chain_map_swapped.csv
+		$$1 == 3 && $$2 == 101 { $$2 = 100 } { print }' $(TILE_CHAIN_MAP) > $(OWN)/bad/chain_map_swapped.csv
 	@failed=""; \
 	expect_fail() { name=$$1; reason=$$2; shift 2; \
 		if "$$@" > $(OWN)/bad/$$name.log 2>&1; then echo "$$name: passed a bad input"; failed="$$failed $$name"; \
