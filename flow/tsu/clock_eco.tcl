@@ -127,7 +127,7 @@ proc add_top_delay { column } {
   }
   set name column${column}_top_delay_eco$index
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {

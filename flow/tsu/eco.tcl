@@ -297,7 +297,7 @@ proc buffer_port_chain { port_name master_name { gap_um 40.0 } } {
   set index 0
   foreach group $groups {
     set inst [odb::dbInst_create $block $master ${port_name}_chain$index]
-    set output [odb::dbNet_create $block ${port_name}_chain$index]
+    set output [odb::dbNet_create $block ${port_name}_chain_net$index]
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
     foreach load $group {
