@@ -35,6 +35,8 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top clock tree, pin buffers`_         top     global rt   -105.2    -6,944    -20.3 FF   0         --     5,223
 `Top clock tree, pin buffers`_         top     route       -62.7     -585      -36.5      0         0      5,474
 `Top clock tree, pin buffers`_         top     sign-off    -93.1     --        -29.9 FF   0         0      5,474
+`Top ECO in sessions`_                 top     route       -180.5    -820.0    -52.3      0         0      5,348
+`Top ECO in sessions`_                 top     sign-off    -180.5    --        -52.3      0         0      5,348
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst
@@ -58,4 +60,5 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 .. _Top rebuild by make: top_rebuild.rst
 .. _Top clock tree, third structure: top_clock_third.rst
 .. _Top route, third structure: top_route_third.rst
+.. _Top ECO in sessions: top_eco_sessions.rst
 .. _Top clock tree, pin buffers: top_clock_pinbuf.rst

@@ -50,10 +50,26 @@ is recorded in `runs/`, and each figure below names its run and commit.
   -93.1 ps at SS on inputs into clock gate enables; hold -29.9 ps at FF in
   every mode; 209 slew misses on the unbuffered `scan_mode` net; the
   boundary offsets after the ECO's last route (-24.0 to 30.4 ps at SS in
-  `func`, own flat timing), since that route rerouted the clock nets, and
-  in `capture`, since the phase trunks run partly on M2; skew 110.8 ps at
-  SS; hold buffers 18.11% of the top's cell area (limit under 8%), of which
-  the 3,072 node bus inputs' hold cells alone are about 5.8%.
+  `func`, own flat timing; `capture` within 2 ps of `func`); skew 110.8 ps
+  at SS; hold buffers 18.11% of the top's cell area (limit under 8%), of
+  which the 3,072 node bus inputs' hold cells alone are about 5.8%.
+- **Top: ECO in sessions, fifth attempt at the offsets, worse than the
+  trial.** Commits cf9b7a2 to 983925d (run record "Top ECO in sessions,
+  clock wires kept", on the trial's detailed route): the ECO found why the
+  trial's figures moved (its balance ran ahead of the clock net splits, its
+  first session timed its own edits without wires, and the capture
+  session's late tiles were estimates, not the phase trunks) and now runs
+  the splits, the offsets, and setup and hold in sessions of their own,
+  with a buffer chain on `scan_mode` and the untouched clock wires kept.
+  Before its route every session met hold and the offsets sat inside 0 to
+  25 ps; on the final extraction the top's registers came 60 to 80 ps later
+  than the balance on placement estimates of the split nets had them:
+  offsets 68.3 to 103.7 ps at SS, setup -180.5 ps, hold -52.3 ps at SS
+  (-78.1 in `capture`). `signoff run`: SIGNOFF FAIL, 19 passed; DRC, LVS
+  and routing pass; the netlist did not read where a new buffer and its net
+  shared a name (fixed, not rerun). The splits must move to the tree stage
+  so that the balance reads only extracted nets. The trial stays the best
+  routed top.
 - **Top: routed clean.** With the grid stage moving the edge pins off the
   first rail row's stacks (97bd23a), a make build from synthesis routes
   with 0 router markers, every net routed, no antenna violation (run record
@@ -70,7 +86,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
   violation), which moved the clock wires and undid the balance: final
   `func` setup -62.7 ps at SS, hold -36.5 ps at SS and -29.9 ps at FF,
   offsets -22.8 to 25.0 ps, skew 103.3 ps at SS; `capture` offsets -24.5
-  to 26.1 ps, since the phase trunks take part of their length on M2.
+  to 26.1 ps, as in `func`.
   `signoff run` on it (run record "Top clock tree, pin buffers"): SIGNOFF
   FAIL with 20 checks passed; routing, DRC, LVS, the clock checks (clock
   pin slew 36.9 ps at TT) and the RTL comparison pass, IR drop 1.74% at
@@ -94,9 +110,9 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | Tile: synthesis to GDS, timing ECO, LEF and Liberty at three corners | done |
 | Tile: `signoff run` | SIGNOFF PASS |
 | Top: synthesis, floorplan, grid, placement, global route | tile origins on the track grids, no M7 reserve, rail stacks two cuts wide: 0 overflow after the tree and all repairs (8d9f3fa); edge pins moved off the first rail row's stacks (97bd23a, not yet routed) |
-| Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); finish and final timing run on the trial (run record "Top clock tree, pin buffers"); the last route must keep the clock wires |
+| Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); the ECO in sessions with the clock wires kept (cf9b7a2 to 983925d) routes clean and loses the offsets on estimates of the split clock nets (run record "Top ECO in sessions, clock wires kept"); the splits belong in the tree stage (not done) |
 | Top: GDS, `signoff run` | pin buffer trial: SIGNOFF FAIL, 20 checks passed; routing, DRC, LVS and clocks pass; setup, hold and slew open (`signoff/pending`) |
-| Own checks (`make own-checks`) | flat timing now measures skew per clock and phase and offsets per column; on the first-pass top hold-buffer area (14.73%) and flat timing fail, and the chain map fails on 16 tree steps without a lockup latch, which the new stitching adds; `make own-checks-bad` passes (19 bad inputs) |
+| Own checks (`make own-checks`) | flat timing measures skew per clock and phase and offsets per column, and in `shift` holds scan_en at the scan flops, so every register behind a clock gate is timed (c6bed6f); on the pin buffer trial hold-buffer area (18.11%) and flat timing fail, chains pass; `make own-checks-bad` passes (every check fails on its bad input, 59cb22c) |
 | RTL freeze | declared at 24826bd, tile die 89.802 x 89.640 um |
 | IR drop in scan shift | configurations `signoff/tsu_shift_ir.toml` and `signoff/tsu_tile_shift_ir.toml`, on the bench run `shift_power` |
 | Hand-off | `make handoff` builds every view of both levels with a manifest (tried on the first-pass databases); integration notes in `doc/integration.rst` |
@@ -118,7 +134,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | SLVT share | <= 25% per level | tile 0%; top 0% at synthesis | Tile sign-off after the ECO, a87ce15 |
 | hold buffers | < 8% of cell area | tile 4.15% (own check on the rebuilt tile); top 18.11% on the pin buffer trial's final database (own check, 9,722 cells; the flow counts 14.89%), 14.73% on the first pass (own check) | Tile rebuilt by make, 40189f6; Top clock tree, pin buffers, 779d6f1; Top sign-off, first full run, f720607 |
 | clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top, own flat timing on the pin buffer trial's final netlists: clk 110.8 ps at SS and 78.3 ps at FF, phase 0 116.0 ps at SS in shift and capture, the other phases 47.1 to 82.1 ps | Tile sign-off after the ECO, a87ce15; Top clock tree, pin buffers, 779d6f1 |
-| boundary offset | tile 0 to 25 ps before the top | pin buffer trial: 8.1 to 18.9 ps at SS in func after the clock ECO on extracted wires; -22.8 to 25.0 ps at SS in func and -24.5 to 26.1 ps in capture after the ECO's last route rerouted the clock nets (flow's final timing) | Top clock tree, pin buffers, 779d6f1 |
+| boundary offset | tile 0 to 25 ps before the top | pin buffer trial: 8.1 to 18.9 ps at SS in func after the clock ECO on extracted wires; -22.8 to 25.0 ps at SS in func and -24.5 to 26.1 ps in capture after the ECO's last route rerouted the clock nets (flow's final timing); ECO in sessions: 17.5 to 22.5 ps at SS on its balance, 68.3 to 103.7 ps at SS on the final extraction (flow's final timing) | Top clock tree, pin buffers, 779d6f1; Top ECO in sessions, clock wires kept, adb57af |
 | clock-pin slew at TT | <= 60 ps | tile 49.8 ps, sign-off clocks check passes; top 36.9 ps, sign-off clocks check passes (pin buffers at the tile clock pins) | Tile rebuilt by make, 40189f6; Top clock tree, pin buffers, facf393 to 779d6f1 |
 | static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.69 mW (signoff 1.6d, today's tile runs); top 1.74% (virus, 41.76 mW) on the pin buffer trial, 1.04% in scan shift (39.1 mW) on the first pass | Tile rebuilt by make, 40189f6; Top clock tree, pin buffers, 779d6f1; Top sign-off, first full run, f720607 |
 | scan chains | <= 800 flops, 5% balance in a tile | tile 8 of 735 or 736, top 9 of 789 or 790 | Tile placement at seven rays; Top placement on the fixed RTL, 863f10f |
@@ -136,12 +152,12 @@ Murphi models need the Debian package `rumur`.
 
 | command | what it does | time (6 threads) |
 |---|---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 11.5 min (clean checkout of commit 3a9d920, empty HOME, `SIGNOFF_JOBS=12`, machine otherwise idle): 4 passed, 0 failed; 18 min at `SIGNOFF_JOBS=6` beside a top route (779d6f1) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 11.5 min (clean checkout of commit 3a9d920, empty HOME, `SIGNOFF_JOBS=12`, machine otherwise idle): 4 passed, 0 failed; 20.8 min on a clean checkout of adb57af at `SIGNOFF_JOBS=3` beside two top routes: 4 passed, 0 failed |
 | `make tile-place` | tile synthesis to a placed, scan-stitched database | 4 min |
 | `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 46 min from synthesis (commit 40189f6), 31 of them in routing |
 | `make top-place`, `make top-grt` | top synthesis, floorplan, grid, placement, global route | 5 min at 8 threads to the placed top (commit 9f2c10e); the placement global route 3.5 min at 4 |
 | `make top-gds` | top clock tree, repair, global and detailed route, ECO, finish, timing by mode and corner, layout picture | at 6 threads on the pin buffer trial (facf393 to 779d6f1): clock tree 15 min, repair and test-mode hold 7 min, global route 10 min, detailed route 123 min for 7 passes, ECO 140 min, finish and final timing 8 min |
-| `make top-eco` | the timing ECO on the routed top, one session in func and one per test mode and corner, the last routing every edit | 2 h 20 min at 6 threads on the pin buffer trial (779d6f1), 2 h 4 min of it in the last session's route |
+| `make top-eco` | the timing ECO on the routed top: in func a session for slew and clock net splits, one for the boundary offsets and one for setup and hold, then one per test mode and corner, the last routing every edit and keeping untouched clock wires | sessions 13 min at 6 threads on the pin buffer trial (run C, adb57af), the last session 1 h 47 min with its route, beside a second route for its first hour |
 | `make handoff` | every hand-off view of both levels and their manifest, from the final databases | 5 min at 2 threads |
 | `make model` | the Murphi protocol models | 10 min |
 | `make signoff` | every level to GDS, `signoff run` and the scan-shift IR configuration on each, the chain summaries, then the project's own checks | hours; the tile's `signoff run` took 19.4 min at `-j 6` (1.6d), the top's 27 min on 12 cores on the first pass |
