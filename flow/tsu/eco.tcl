@@ -250,36 +250,44 @@ proc remove_delay_cell { inst } {
   odb::dbNet_destroy $output
 }
 
-# Drive a port's net through a chain of buffers, one beside each group of
+# Drive a constant net through a chain of buffers, one beside each group of
 # its loads, grouped where their x positions lie more than gap_um apart and
-# chained from the group nearest the port. scan_mode selects the clock at
-# every column and top clock mux along the die's middle. Every mode holds
-# it by case analysis, so repair_design leaves its net alone, and on the pin
-# buffer trial that one unbuffered net, 304 um long, gave the muxes' select
-# pins 1.26 ns of slew at SS: 209 of sign-off's slew misses, with the
-# select inverters' outputs. A chain of 100 um steps keeps each under the
-# limit without timing, which a held net does not get.
-proc buffer_port_chain { port_name master_name { gap_um 40.0 } } {
+# chained from the group nearest the net's driver (a port or a cell).
+# scan_mode selects the clock at every column and top clock mux along the
+# die's middle, and each top mux group's select inverter drives the A1 pins
+# of its four muxes, 5 to 303 um from it. Every mode holds these nets by
+# case analysis, so repair_design leaves them alone: on the pin buffer
+# trial the unbuffered scan_mode net gave the muxes' select pins 1.26 ns of
+# slew at SS (209 of sign-off's slew misses), and with scan_mode chained
+# the two select inverters' nets still gave 10 misses, up to 0.885 ns. A
+# chain of 100 um steps keeps each under the limit without timing, which a
+# held net does not get.
+proc buffer_net_chain { net label master_name { gap_um 40.0 } } {
   set block [ord::get_db_block]
-  set bterm [$block findBTerm $port_name]
-  if { $bterm eq "NULL" } {
-    error "no port $port_name"
-  }
   set master [[ord::get_db] findMaster $master_name]
   if { $master eq "NULL" } {
     error "no cell $master_name"
   }
-  set net [$bterm getNet]
-  set box [$bterm getBBox]
-  set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set source_x ""
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set source_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  }
   set loads {}
   foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set source_x [lindex [[$iterm getInst] getLocation] 0]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $source_x eq "" || [llength $loads] == 0 } {
+    error "$label: the net has no driver or no load"
+  }
+  set loads [lmap iterm $loads {
     lassign [[$iterm getInst] getLocation] x y
-    lappend loads [list $iterm $x $y [expr { abs($x - $port_x) }]]
-  }
-  if { [llength $loads] == 0 } {
-    error "port $port_name drives no cell"
-  }
+    list $iterm $x $y [expr { abs($x - $source_x) }]
+  }]
   set groups {}
   set group {}
   set last ""
@@ -296,8 +304,8 @@ proc buffer_port_chain { port_name master_name { gap_um 40.0 } } {
   set input $net
   set index 0
   foreach group $groups {
-    set inst [odb::dbInst_create $block $master ${port_name}_chain$index]
-    set output [odb::dbNet_create $block ${port_name}_chain_net$index]
+    set inst [odb::dbInst_create $block $master ${label}_chain$index]
+    set output [odb::dbNet_create $block ${label}_chain_net$index]
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
     foreach load $group {
@@ -308,7 +316,7 @@ proc buffer_port_chain { port_name master_name { gap_um 40.0 } } {
     set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    puts [format "step: %s chain buffer %d at (%.1f, %.1f) um drives %d pins" $port_name $index \
+    puts [format "step: %s chain buffer %d at (%.1f, %.1f) um drives %d pins" $label $index \
       [expr { $x / double([ord::microns_to_dbu 1.0]) }] [expr { $y / double([ord::microns_to_dbu 1.0]) }] \
       [llength $group]]
     set input $output
@@ -399,7 +407,11 @@ if { $split_session } {
     }
   }
   split_slow_clock_nets $clock_slew_target
-  buffer_port_chain scan_mode BUFx6f_ASAP7_75t_R
+  buffer_net_chain [[$block findBTerm scan_mode] getNet] scan_mode BUFx6f_ASAP7_75t_R
+  foreach mux {u_clk_mux_top u_ring_clk_mux_top} {
+    buffer_net_chain [[[$block findInst $mux/u_select_inv] findITerm Y] getNet] ${mux}_select \
+      BUFx6f_ASAP7_75t_R
+  }
 } elseif { $clock_session } {
   # Boundary offsets, by resizing the columns' legs and pin buffers and the
   # last cells of their top delay chains, after the splits: the split top
