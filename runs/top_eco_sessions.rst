@@ -173,7 +173,8 @@ pass. Three causes are in this ECO's code:
 - The top muxes' select inverters (``u_clk_mux_top/u_select_inv``,
   ``u_ring_clk_mux_top/u_select_inv``) drive the A1 pins of all four top
   muxes across 300 µm: 10 of the slew misses, up to 0.885 ns. The
-  ``scan_mode`` chain mended the B1 pins only; these constant nets need the
-  same chain (not done).
+  ``scan_mode`` chain mended the B1 pins only. The same chain now drives
+  these two nets (commit fa66570); its hookup was read back on the trial's
+  routed database, and it has not been run through the flow.
 
 The setup and hold misses follow from the offsets above.
