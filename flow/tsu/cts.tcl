@@ -229,18 +229,6 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Split the top's clock nets over the clock slew target here, ahead of the
-# balance and the route, judged at SS. The ECO split them after the route
-# (up to 200 ps at TT there) and balanced the columns on their placement
-# estimates, which read 60 to 80 ps faster than their routes; placement
-# estimates at this stage find the same nets over the target (26 clock
-# gate pins, up to 204.3 ps at TT on the pin buffer trial's tree), so the
-# route now gives them wires that the ECO reads from the extraction.
-source $::env(FLOW_COMMON)/eco.tcl
-split_slow_clock_nets 54.0 slow
-detailed_placement
-estimate_parasitics -placement
-
 # Lift the registers that hang early on a branch. The clock gates' trees
 # sit a gate's delay below the registers that the branch drives directly,
 # and the tree builder also hangs a few registers on its upper nets. A
