@@ -178,3 +178,39 @@ pass. Three causes are in this ECO's code:
   routed database, and it has not been run through the flow.
 
 The setup and hold misses follow from the offsets above.
+
+Next: the splits at the tree stage
+----------------------------------
+
+With placement estimates at the tree stage, the pin buffer trial's tree
+(``build/tsu_r4/6_cts``) already shows the nets that the ECO split after
+the route: 26 clock gate pins over 54 ps at TT, up to 204.3 ps on
+``clknet_1_1_0_top_clk``. The tree stage now splits every top clock net
+over the target at SS right after the tree is built, ahead of the lift
+and the column balance (commit ac17978, reverted in f1ef675). A trial from the trial's
+placement (``build/tsu_r7``, the tree stage and the stages after it run by
+their make recipes at 6 threads):
+
+.. csv-table::
+   :header: "figure (tree stage)", "pin buffer trial", "splits at the tree stage"
+   :widths: 40, 30, 30
+
+   "clock nets split", "--", "43"
+   "offsets, SS (ps)", "7.9 to 25.0", "5.3 to 18.6"
+   "offsets, FF (ps)", "--", "7.1 to 14.2"
+   "skew through the hierarchy, ``clk``, SS / FF (ps)", "78.2 / 60.0", "75.0 / 59.3"
+   "hold buffers after the hold stages (flow's count)", "14.13%", "13.88%"
+   "global route: overflow", "0", "0"
+   "global route: setup at SS (ps), TNS", "-105.2, -6,944", "-124.5, -8,929"
+   "global route: hold at FF (ps)", "-20.3", "-45.3"
+   "global route: tile ``clk`` pins, SS (ps)", "297.2 to 305.9", "364.9 to 371.5"
+   "global route: tile ``ring_clk`` pins, SS (ps)", "276.0 to 288.8", "287.6 to 298.0"
+   "global route: offsets (ps)", "11.8 to 33.5", "18.7 to 52.2"
+
+The tree stage improved on every row, and the global route lost it: the
+tile ``clk`` pins came 65 to 75 ps after the ``ring_clk`` pins, which the
+tree stage had equal, as the third structure's legs did when they ran on
+M3. The cause was not found within this session, so the split was
+reverted and the flow keeps the trial's tree stage. The next step is to
+read the ``clk`` legs' guides on this global route (layer and length per
+column) before the splits go back in.
