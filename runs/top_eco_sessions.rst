@@ -210,7 +210,10 @@ their make recipes at 6 threads):
 The tree stage improved on every row, and the global route lost it: the
 tile ``clk`` pins came 65 to 75 ps after the ``ring_clk`` pins, which the
 tree stage had equal, as the third structure's legs did when they ran on
-M3. The cause was not found within this session, so the split was
-reverted and the flow keeps the trial's tree stage. The next step is to
-read the ``clk`` legs' guides on this global route (layer and length per
-column) before the splits go back in.
+M3. The legs' guides are on M7 in both (99 to 100 µm each); the ``clk``
+trunk's root net, from the port to the first BUFx16f, has 117 µm of M2
+guides here against 29 µm on the trial, while the ``ring_clk`` root runs on
+M4. Why the router puts the root on M2 when the clock layer range is M6 to
+M7 is the question already open from the trial; the split was reverted
+and the flow keeps the trial's tree stage until that root is held to the
+clock layers.
