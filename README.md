@@ -68,8 +68,11 @@ is recorded in `runs/`, and each figure below names its run and commit.
   (-78.1 in `capture`). `signoff run`: SIGNOFF FAIL, 19 passed; DRC, LVS
   and routing pass; the netlist did not read where a new buffer and its net
   shared a name (fixed, not rerun). The splits must move to the tree stage
-  so that the balance reads only extracted nets. The trial stays the best
-  routed top.
+  so that the balance reads only extracted nets: a trial of that (ac17978,
+  reverted in f1ef675) bettered every tree-stage figure (offsets 5.3 to
+  18.6 ps at SS, skew 75.0 ps) and lost them at global route, where the
+  `clk` trunk's root net took 117 µm of M2 and the tile `clk` pins came
+  65 to 75 ps late. The pin buffer trial stays the best routed top.
 - **Top: routed clean.** With the grid stage moving the edge pins off the
   first rail row's stacks (97bd23a), a make build from synthesis routes
   with 0 router markers, every net routed, no antenna violation (run record
@@ -110,7 +113,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | Tile: synthesis to GDS, timing ECO, LEF and Liberty at three corners | done |
 | Tile: `signoff run` | SIGNOFF PASS |
 | Top: synthesis, floorplan, grid, placement, global route | tile origins on the track grids, no M7 reserve, rail stacks two cuts wide: 0 overflow after the tree and all repairs (8d9f3fa); edge pins moved off the first rail row's stacks (97bd23a, not yet routed) |
-| Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); the ECO in sessions with the clock wires kept (cf9b7a2 to 983925d) routes clean and loses the offsets on estimates of the split clock nets (run record "Top ECO in sessions, clock wires kept"); the splits belong in the tree stage (not done) |
+| Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); the ECO in sessions with the clock wires kept (cf9b7a2 to 983925d) routes clean and loses the offsets on estimates of the split clock nets (run record "Top ECO in sessions, clock wires kept"); the splits belong in the tree stage, ahead of which the `clk` trunk's root must keep off M2 (trial reverted) |
 | Top: GDS, `signoff run` | pin buffer trial: SIGNOFF FAIL, 20 checks passed; routing, DRC, LVS and clocks pass; setup, hold and slew open (`signoff/pending`) |
 | Own checks (`make own-checks`) | flat timing measures skew per clock and phase and offsets per column, and in `shift` holds scan_en at the scan flops, so every register behind a clock gate is timed (c6bed6f); on the pin buffer trial hold-buffer area (18.11%) and flat timing fail, chains pass; `make own-checks-bad` passes (every check fails on its bad input, 59cb22c) |
 | RTL freeze | declared at 24826bd, tile die 89.802 x 89.640 um |
