@@ -90,15 +90,17 @@ $(TOP)/7_route.odb: private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES) TOP_ROUTE_DI
 # Timing ECO on the routed database, at the route's thread count. The
 # detailed route is extracted in a session of its own, then the ECO runs
 # in func with every corner (slew and clock net splits, then boundary
-# offsets, then setup and hold, each in a session of its own) and in each test mode at one corner a session,
-# fast first. The sessions edit in turn, and the last one routes every edit
-# at once and stops on any marker.
+# offsets, then setup and hold, each in a session of its own), in each
+# test mode at one corner a session, fast first, and in func once more for
+# the slew and hold that the test modes' delay cells leave. The sessions
+# edit in turn, and the last one routes every edit at once and stops on
+# any marker. TOP_ECO_CLOCK_SPLITS=0 leaves the clock nets as routed.
 TOP_ECO_VIEWS := $(TILE_VIEWS)/tsu_tile_typical.lib
 
 $(TOP)/eco.stamp: $(TOP)/7_route.odb FORCE
 	@$(STAMP) $@ --files $(TOP)/detail_route.stamp $(TOP_LATE) $(TOP_ECO_VIEWS) flow/common/eco.tcl \
 		flow/tsu/eco.tcl flow/tsu/clock_balance.tcl flow/tsu/clock_eco.tcl flow/tsu/columns.tcl \
-		flow/common/spef_filter.py --text "$(DONT_USE) | $(TOP_ROUTE_CORES)"
+		flow/common/spef_filter.py --text "$(DONT_USE) | $(TOP_ROUTE_CORES) | $(TOP_ECO_CLOCK_SPLITS) | $(TOP_ECO_REROUTE)"
 
 $(TOP)/7_route.spef: $(TOP)/eco.stamp
 	$(call top_stage,9_0_eco_extract,flow/tsu/eco.tcl)
@@ -135,14 +137,20 @@ $(TOP)/9_4_eco_capture_fast.odb: $(TOP)/9_3_eco_shift_slow.odb
 
 $(TOP)/9_4_eco_capture_fast.odb: private TOP_ENV += TOP_ECO_SESSION=capture_fast
 
-$(TOP)/9_eco.odb: $(TOP)/9_4_eco_capture_fast.odb
+$(TOP)/9_5_eco_capture_slow.odb: $(TOP)/9_4_eco_capture_fast.odb
 	$(call top_stage,9_5_eco_capture_slow,flow/tsu/eco.tcl)
 
-$(TOP)/9_eco.odb: private TOP_ENV += TOP_ECO_SESSION=capture_slow
+$(TOP)/9_5_eco_capture_slow.odb: private TOP_ENV += TOP_ECO_SESSION=capture_slow
+
+$(TOP)/9_eco.odb: $(TOP)/9_5_eco_capture_slow.odb
+	$(call top_stage,9_6_eco_func_slew,flow/tsu/eco.tcl)
+
+$(TOP)/9_eco.odb: private TOP_ENV += TOP_ECO_SESSION=func_slew
 
 TOP_ECO := $(TOP)/7_route.spef $(TOP)/9_0_eco_split.odb $(TOP)/9_0_eco_clock.odb \
 	$(TOP)/9_1_eco_func.odb $(TOP)/9_2_eco_shift_fast.odb \
-	$(TOP)/9_3_eco_shift_slow.odb $(TOP)/9_4_eco_capture_fast.odb $(TOP)/9_eco.odb
+	$(TOP)/9_3_eco_shift_slow.odb $(TOP)/9_4_eco_capture_fast.odb \
+	$(TOP)/9_5_eco_capture_slow.odb $(TOP)/9_eco.odb
 $(TOP_ECO): private TOP_CORES = $(TOP_ROUTE_CORES)
 $(TOP_ECO): private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES)
 

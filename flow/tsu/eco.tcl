@@ -8,8 +8,10 @@ source [file dirname [info script]]/clock_eco.tcl
 source [file dirname [info script]]/columns.tcl
 
 # Run once for each session, in this order, each on the database of the
-# one before. The func session loads every corner and mends slew,
-# capacitance, fanout, clock pin slew, setup and hold. The test modes keep
+# one before. The func sessions load every corner: func_split mends slew,
+# capacitance, fanout and clock pin slew, func_clock sets the boundary
+# offsets, func repairs setup and hold, and the last, func_slew, mends the
+# slew that the hold sessions' delay cells left, and routes. The test modes keep
 # scan_en held by their SDC, because it selects the source of every phase
 # clock, so shift and capture each need their own sessions, and each corner
 # a session of its own: with two corners loaded, a phase clock takes the
@@ -24,9 +26,10 @@ source [file dirname [info script]]/columns.tcl
 # session after the first times the nets that no session has touched on
 # the extraction of the detailed route, and the touched nets on placement
 # estimates. Each session lists the nets to route again (.touched) and,
-# among them, those to time on estimates (.estimated): a clock net whose
-# pins stay the same, with only a resized or legalized cell on it, keeps
-# its extraction, since the route gives it the same path on M6 and M7.
+# among them, those to time on estimates (.estimated): a net whose pins
+# stay the same, with only a resized or legalized cell on it, keeps its
+# extraction, since the route gives it about the same path (a clock net
+# the same path on M6 and M7).
 # On the pin buffer trial the estimates of the resized legs and pin
 # buffers put column 0's tiles about 40 ps late in the capture session,
 # which then added 1,368 hold cells for an offset that the final route did
@@ -40,13 +43,23 @@ set sessions {
   shift_fast   {9_1_eco_func 9_2_eco_shift_fast fast}
   shift_slow   {9_2_eco_shift_fast 9_3_eco_shift_slow slow}
   capture_fast {9_3_eco_shift_slow 9_4_eco_capture_fast fast}
-  capture_slow {9_4_eco_capture_fast 9_eco slow}
+  capture_slow {9_4_eco_capture_fast 9_5_eco_capture_slow slow}
+  func_slew    {9_5_eco_capture_slow 9_eco {slow typical fast}}
 }
 lassign [dict get $sessions $session] input output corners
 set mode [lindex [split $session _] 0]
-set last_session [expr { $session eq "capture_slow" }]
+set last_session [expr { $session eq "func_slew" }]
 set split_session [expr { $session eq "func_split" }]
 set clock_session [expr { $session eq "func_clock" }]
+set slew_session [expr { $session eq "func_slew" }]
+
+# TOP_ECO_CLOCK_SPLITS=0 leaves the clock nets as routed: on a database
+# whose ECO has already split them, a second round's balance then reads
+# every clock net from the extraction
+set clock_splits [expr { [info exists ::env(TOP_ECO_CLOCK_SPLITS)] ? $::env(TOP_ECO_CLOCK_SPLITS) : 1 }]
+if { $clock_splits ni {0 1} } {
+  error "TOP_ECO_CLOCK_SPLITS is $clock_splits, not 0 or 1"
+}
 
 # A trial may start from another routed database with its SPEF
 # (TOP_ECO_INPUT), or time func with its own SDC (TOP_ECO_SDC)
@@ -101,6 +114,57 @@ proc load_edited { name base corners } {
   set_wire_parasitics
 }
 
+# Names listed one a line, as the sessions write them
+proc read_names { path } {
+  set names [dict create]
+  if { [file exists $path] } {
+    set file [open $path r]
+    foreach name [split [string trim [read $file]] "\n"] {
+      if { $name ne "" } {
+        dict set names $name 1
+      }
+    }
+    close $file
+  }
+  return $names
+}
+
+# A touched net keeps its extraction when its pins are the same as before
+# the session, with only a resized or legalized cell on it: the route gives
+# it about the same wire. A placement estimate of such a net reads shorter
+# than its route where the route detours, which took back on reload the
+# hold that the resizer had won by resizing delay cells on it (run D, the
+# func session's second round: seven cells resized, worst hold unchanged).
+proc keeps_extraction { net nets_before } {
+  set name [$net getName]
+  return [expr { [dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net] }]
+}
+
+# Time the session's edits as the next session will: every net that the
+# session has touched, and every net that its input had on estimates, from
+# placement; the rest, and the touched nets that keep their extraction,
+# from the extraction.
+proc reload_session_parasitics { block nets_before changed corners } {
+  global build_dir input output extracted
+  set estimated [read_names $build_dir/$input.estimated]
+  foreach net [touched_nets $block $nets_before $changed] {
+    if { ![keeps_extraction $net $nets_before] } {
+      dict set estimated [$net getName] 1
+    }
+  }
+  set list $build_dir/$output.round.estimated
+  set file [open $list w]
+  puts -nonewline $file [join [dict keys $estimated] "\n"]
+  close $file
+  set spef $build_dir/$output.round.spef
+  puts [exec python3 $::env(FLOW_COMMON)/spef_filter.py $build_dir/$extracted.spef $spef $list]
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef $list
+}
+
 # A session's output starts without the lists of an earlier run
 file delete $build_dir/$output.touched $build_dir/$output.estimated $build_dir/$output.extracted
 
@@ -109,6 +173,7 @@ set setup_margin 10
 set hold_margin 8
 set clock_slew_target 54.0
 set hold_buffer_percent 2
+set hold_rounds 3
 
 # Room for new cells: the free row area of each 10 um bin, of which new
 # cells may take 70%, within three bins of their place for hold delay
@@ -406,7 +471,11 @@ if { $split_session } {
       $inst setPlacementStatus PLACED
     }
   }
-  split_slow_clock_nets $clock_slew_target
+  if { $clock_splits } {
+    split_slow_clock_nets $clock_slew_target
+  } else {
+    puts "step: clock nets left as routed (TOP_ECO_CLOCK_SPLITS=0)"
+  }
   buffer_net_chain [[$block findBTerm scan_mode] getNet] scan_mode BUFx6f_ASAP7_75t_R
   foreach mux {u_clk_mux_top u_ring_clk_mux_top} {
     buffer_net_chain [[[$block findInst $mux/u_select_inv] findITerm Y] getNet] ${mux}_select \
@@ -425,9 +494,18 @@ if { $split_session } {
   }
   balance_routed_columns $clock_slew_target
   remove_input_hold_cells
+} elseif { $slew_session } {
+  # The hold sessions' delay cells, legalized up to three bins from their
+  # place, drove nets over the slew limit in run C (37 of its 231 misses at
+  # SS). The last session mends slew and capacitance once more, first in
+  # its session, on every mode's edits, and then func hold, since the
+  # repair resizes delay cells.
+  puts "step: repair slew, capacitance and fanout after the hold sessions"
+  repair_design -verbose
+  reload_session_parasitics $block $nets_before [changed_cells $block $cells_before] $corners
 }
 set repair_session [expr { !$split_session && !$clock_session }]
-if { "slow" in $corners && $repair_session } {
+if { "slow" in $corners && $repair_session && !$slew_session } {
   # The resizer's setup repair runs first in its session: after other
   # edits in the same session it stopped with EST-0104
   puts "step: repair setup"
@@ -444,46 +522,65 @@ if { $repair_session } {
   }
   puts "step: $crowded new or changed cells found no room within $other_reach bins"
 
-  # Repair hold, then take out every delay cell that found no room near its
-  # place, and list the endpoints that it leaves short
-  puts "step: repair hold"
-  set names_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set names_before [$inst getName] 1
-  }
-  repair_hold_capped $hold_margin $hold_buffer_percent
-  set delay_cells 0
-  set no_room {}
-  set areas [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $names_before $name] } {
-      continue
+  # Repair hold in rounds. Within a round the resizer times a net that it
+  # cuts with the extraction of the whole net on the driver's side, so a
+  # delay cell on an extracted net counted the long wire twice: in run D's
+  # func session a spill chain step read +8.0 ps at FF after its delay
+  # cell and -18.3 ps on the saved database opened afresh. After each round
+  # every net that the session has touched is estimated again from
+  # placement and the rest read again from the extraction, as the next
+  # session would see them, and the next round repairs what is left.
+  # Each round takes out every delay cell that found no room near its
+  # place; the endpoints left short are listed.
+  for {set round 1} {$round <= $hold_rounds} {incr round} {
+    puts "step: repair hold, round $round"
+    set names_before [dict create]
+    foreach inst [$block getInsts] {
+      dict set names_before [$inst getName] 1
     }
-    incr delay_cells
-    lassign [$inst getLocation] x y
-    set key [format "%.0f,%.0f" [expr { floor($x / $bin) * $room_bin }] [expr { floor($y / $bin) * $room_bin }]]
-    if { ![dict exists $areas $key] } {
-      dict set areas $key {0 0}
+    repair_hold_capped $hold_margin $hold_buffer_percent
+    set delay_cells 0
+    set no_room {}
+    set areas [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { [dict exists $names_before $name] } {
+        continue
+      }
+      incr delay_cells
+      lassign [$inst getLocation] x y
+      set key [format "%.0f,%.0f" [expr { floor($x / $bin) * $room_bin }] [expr { floor($y / $bin) * $room_bin }]]
+      if { ![dict exists $areas $key] } {
+        dict set areas $key {0 0}
+      }
+      lassign [dict get $areas $key] count without
+      if { ![claim_room room $inst $bin $hold_reach] } {
+        lappend no_room $name
+        incr without
+      }
+      dict set areas $key [list [incr count] $without]
     }
-    lassign [dict get $areas $key] count without
-    if { ![claim_room room $inst $bin $hold_reach] } {
-      lappend no_room $name
-      incr without
+    puts "step: hold repair added $delay_cells cells, [llength $no_room] without room"
+    foreach key [lsort -dictionary [dict keys $areas]] {
+      lassign [dict get $areas $key] count without
+      puts "step: hold cells in the bin at $key um: $count, $without of them without room"
     }
-    dict set areas $key [list [incr count] $without]
-  }
-  puts "step: hold repair added $delay_cells cells, [llength $no_room] without room"
-  foreach key [lsort -dictionary [dict keys $areas]] {
-    lassign [dict get $areas $key] count without
-    puts "step: hold cells in the bin at $key um: $count, $without of them without room"
-  }
 
-  foreach name $no_room {
-    remove_delay_cell [$block findInst $name]
-  }
-  if { [llength $no_room] > 0 } {
-    puts "step: took out [llength $no_room] delay cells without room"
+    foreach name $no_room {
+      remove_delay_cell [$block findInst $name]
+    }
+    if { [llength $no_room] > 0 } {
+      puts "step: took out [llength $no_room] delay cells without room"
+    }
+    reload_session_parasitics $block $nets_before [changed_cells $block $cells_before] $corners
+    set worst 1e9
+    foreach corner $corners {
+      set worst [expr { min($worst, 1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]) }]
+    }
+    report_mode_slack "round $round" $mode $corners
+    if { $worst >= 0.0 || $delay_cells == 0 } {
+      break
+    }
   }
 
   set path $build_dir/reports/eco_${session}_hold_left.txt
@@ -518,33 +615,19 @@ report_top_cell_shares
 
 # The nets touched by this session and the ones before, for the sessions
 # after it and for the route, and those of them to time on estimates
-proc read_names { path } {
-  set names [dict create]
-  if { [file exists $path] } {
-    set file [open $path r]
-    foreach name [split [string trim [read $file]] "\n"] {
-      if { $name ne "" } {
-        dict set names $name 1
-      }
-    }
-    close $file
-  }
-  return $names
-}
 set touched_names [read_names $build_dir/$input.touched]
 set estimated_names [read_names $build_dir/$input.estimated]
 set kept_extraction 0
 foreach net $touched {
   set name [$net getName]
   dict set touched_names $name 1
-  if { [$net getSigType] eq "CLOCK" && [dict exists $nets_before $name] \
-         && [dict get $nets_before $name] eq [net_pins $net] && ![dict exists $estimated_names $name] } {
+  if { [keeps_extraction $net $nets_before] && ![dict exists $estimated_names $name] } {
     incr kept_extraction
   } else {
     dict set estimated_names $name 1
   }
 }
-puts "step: $kept_extraction touched clock nets with unchanged pins keep their extraction"
+puts "step: $kept_extraction touched nets with unchanged pins keep their extraction"
 proc write_touched { name names estimated extracted } {
   global build_dir
   foreach {suffix list} [list touched $names estimated $estimated] {
