@@ -82,6 +82,46 @@ if { $session eq "extract" } {
   exit
 }
 
+# Read the extraction of the detailed route for every net but those
+# listed, and placement estimates for the listed ones. read_spef takes each
+# net's parasitics from the file that it reads, and a net that the file
+# leaves out has none: read after estimate_parasitics, a filtered
+# extraction left every listed net without a wire. Up to this fix every
+# session after the first timed the earlier sessions' edits so, until the
+# resizer estimated a net again by editing near it: run D's func session
+# set a spill chain step to +8.0 ps at FF, and the same database read
+# -18.3 ps when opened again; with the estimates written into the file it
+# reads +18.7 ps, as the session left it. The split clock nets of run C,
+# timed without wires at the balance, are the likely cause of its top
+# registers coming 60 to 80 ps later on the final extraction. The
+# estimates are written by estimate_parasitics -spef_file, one file a
+# corner where several are loaded, and copied in by spef_filter.py.
+proc read_session_parasitics { base list corners } {
+  global build_dir output
+  set stem $build_dir/$output.estimates
+  foreach file [glob -nocomplain $stem*.spef] {
+    file delete $file
+  }
+  estimate_parasitics -placement -spef_file $stem.spef
+  foreach corner $corners {
+    set estimates ${stem}_$corner.spef
+    if { ![file exists $estimates] && [llength $corners] == 1 } {
+      set estimates $stem.spef
+    }
+    if { ![file exists $estimates] } {
+      error "estimate_parasitics wrote no $estimates"
+    }
+    set spef $build_dir/$output.$corner.spef
+    puts [exec python3 $::env(FLOW_COMMON)/spef_filter.py $build_dir/$base.spef $spef $list \
+      --estimates $estimates]
+    read_spef -corner $corner $spef
+    file delete $spef
+  }
+  foreach file [glob -nocomplain $stem*.spef] {
+    file delete $file
+  }
+}
+
 # Open a session's input whose edits are not yet routed: the nets listed
 # as estimated take placement estimates, the rest the extraction of the
 # detailed route. As in load_extracted, the parasitics come ahead of the
@@ -90,24 +130,20 @@ if { $session eq "extract" } {
 # The first session reads the whole extraction over the estimates, so that
 # the nets that its repairs make or change are estimated from placement.
 # With the extraction alone, the resizer timed them without wires (EST-0027,
-# wire load models), and on the pin buffer trial the split top clock nets
-# then read about 50 ps faster than in the next sessions.
+# wire load models).
 proc load_edited { name base corners } {
   global build_dir
-  if { [file exists $build_dir/$name.estimated] } {
-    set spef $build_dir/$name.kept.spef
-    puts [exec python3 $::env(FLOW_COMMON)/spef_filter.py $build_dir/$base.spef $spef \
-      $build_dir/$name.estimated]
-  } elseif { $name eq $base && [file exists $build_dir/$base.spef] } {
-    set spef $build_dir/$base.spef
-  } else {
-    error "missing $build_dir/$name.estimated"
-  }
   read_db $build_dir/$name.odb
   set_wire_parasitics
-  estimate_parasitics -placement
-  foreach corner $corners {
-    read_spef -corner $corner $spef
+  if { [file exists $build_dir/$name.estimated] } {
+    read_session_parasitics $base $build_dir/$name.estimated $corners
+  } elseif { $name eq $base && [file exists $build_dir/$base.spef] } {
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $build_dir/$base.spef
+    }
+  } else {
+    error "missing $build_dir/$name.estimated"
   }
   set ::clock_tree_built 1
   read_constraints
@@ -131,10 +167,8 @@ proc read_names { path } {
 
 # A touched net keeps its extraction when its pins are the same as before
 # the session, with only a resized or legalized cell on it: the route gives
-# it about the same wire. A placement estimate of such a net reads shorter
-# than its route where the route detours, which took back on reload the
-# hold that the resizer had won by resizing delay cells on it (run D, the
-# func session's second round: seven cells resized, worst hold unchanged).
+# it about the same wire, which its extraction times better than a
+# placement estimate.
 proc keeps_extraction { net nets_before } {
   set name [$net getName]
   return [expr { [dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net] }]
@@ -156,13 +190,8 @@ proc reload_session_parasitics { block nets_before changed corners } {
   set file [open $list w]
   puts -nonewline $file [join [dict keys $estimated] "\n"]
   close $file
-  set spef $build_dir/$output.round.spef
-  puts [exec python3 $::env(FLOW_COMMON)/spef_filter.py $build_dir/$extracted.spef $spef $list]
-  estimate_parasitics -placement
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-  file delete $spef $list
+  read_session_parasitics $extracted $list $corners
+  file delete $list
 }
 
 # A session's output starts without the lists of an earlier run
@@ -522,16 +551,11 @@ if { $repair_session } {
   }
   puts "step: $crowded new or changed cells found no room within $other_reach bins"
 
-  # Repair hold in rounds. Within a round the resizer times a net that it
-  # cuts with the extraction of the whole net on the driver's side, so a
-  # delay cell on an extracted net counted the long wire twice: in run D's
-  # func session a spill chain step read +8.0 ps at FF after its delay
-  # cell and -18.3 ps on the saved database opened afresh. After each round
-  # every net that the session has touched is estimated again from
-  # placement and the rest read again from the extraction, as the next
-  # session would see them, and the next round repairs what is left.
-  # Each round takes out every delay cell that found no room near its
-  # place; the endpoints left short are listed.
+  # Repair hold in rounds. After each round the session reads its
+  # parasitics again as the next session will (every net that it touched
+  # estimated from placement, the rest from the extraction), and the next
+  # round repairs what that shows. Each round takes out every delay cell
+  # that found no room near its place; the endpoints left short are listed.
   for {set round 1} {$round <= $hold_rounds} {incr round} {
     puts "step: repair hold, round $round"
     set names_before [dict create]
