@@ -39,6 +39,24 @@ def read_name_map(line, names):
     return False
 
 
+def in_header(line, state, names, units):
+    """Follow the header and the name map, one line at a time: True while
+    the line belongs to them. state holds the part of the file reached."""
+    if state[0] == "header":
+        if line.startswith("*D_NET"):
+            state[0] = "body"
+            return False
+        read_unit(line, units)
+        if line.startswith("*NAME_MAP"):
+            state[0] = "names"
+        return True
+    if state[0] == "names":
+        if not line.strip() or read_name_map(line, names):
+            return True
+        state[0] = "body"
+    return False
+
+
 def node_net(node, names):
     """The plain net name of a node (NET:INDEX or NET), mapped or written."""
     net = node.split(":")[0]
@@ -61,18 +79,14 @@ def copy_extraction(spef, output, touched, units):
     """Write the header, the name map and every untouched net of spef."""
     names = {}
     kept = dropped = grounded = 0
-    section = "header"
+    state = ["header"]
     skipping = False
     in_caps = False
     with open(spef) as source:
         for line in source:
-            if section == "header":
-                read_unit(line, units)
-            if section == "header" and line.startswith("*NAME_MAP"):
-                section = "names"
-            elif section == "names" and not line.startswith("*NAME_MAP"):
-                if line.strip() and not read_name_map(line, names):
-                    section = "body"
+            if in_header(line, state, names, units):
+                output.write(line)
+                continue
             if line.startswith("*D_NET"):
                 fields = line.split()
                 if len(fields) < 3:
@@ -106,7 +120,7 @@ def copy_estimates(spef, output, touched, units):
     """Write the touched nets of an estimate SPEF, with names written out,
     and its values in the units of the extraction's header."""
     names = {}
-    section = "header"
+    state = ["header"]
     copying = False
     copied = set()
     own_units = {}
@@ -121,22 +135,14 @@ def copy_estimates(spef, output, touched, units):
 
     with open(spef) as source:
         for line in source:
-            if section == "header":
-                read_unit(line, own_units)
-            if section == "header" and line.startswith("*NAME_MAP"):
-                section = "names"
+            if in_header(line, state, names, own_units):
                 continue
-            if section == "names":
-                if not line.strip() or read_name_map(line, names):
-                    continue
-                section = "body"
             if line.startswith("*D_NET"):
                 if not scale:
                     for unit in ("*C_UNIT", "*R_UNIT"):
                         if unit not in units or unit not in own_units:
                             sys.exit(f"spef_filter.py: {unit} missing from a header")
                         scale[unit] = own_units[unit] / units[unit]
-                section = "body"
                 fields = line.split()
                 if len(fields) != 3:
                     sys.exit(f"spef_filter.py: unread net line in {spef}: {line.strip()}")
