@@ -53,6 +53,18 @@ is recorded in `runs/`, and each figure below names its run and commit.
   `func`, own flat timing; `capture` within 2 ps of `func`); skew 110.8 ps
   at SS; hold buffers 18.11% of the top's cell area (limit under 8%), of
   which the 3,072 node bus inputs' hold cells alone are about 5.8%.
+- **Top: a second ECO round on the trial's route, in progress.** Commits
+  c8c336d to cb2fff1 (run record "Top ECO, second round on the trial's
+  route"): the sessions had timed every net that an earlier session had
+  touched without a wire, since `read_spef` drops the parasitics of every
+  net that its file leaves out; each session now reads the extraction with
+  those nets' placement estimates written into it. Run F, on the pin
+  buffer trial's routed ECO with the clock nets left as routed, sets the
+  offsets by resizing alone to 5.9 to 17.5 ps at SS and 9.5 to 17.7 ps at
+  FF on the extraction, and ends its sessions with setup +10.4 ps at SS,
+  hold met in `func` and `shift` and -5.3 ps on six request skid inputs in
+  `capture` at FF, before its route. Its route was running when this
+  README was written; the run record has its state.
 - **Top: ECO in sessions, fifth attempt at the offsets, worse than the
   trial.** Commits cf9b7a2 to 983925d (run record "Top ECO in sessions,
   clock wires kept", on the trial's detailed route): the ECO found why the
@@ -67,8 +79,9 @@ is recorded in `runs/`, and each figure below names its run and commit.
   offsets 68.3 to 103.7 ps at SS, setup -180.5 ps, hold -52.3 ps at SS
   (-78.1 in `capture`). `signoff run`: SIGNOFF FAIL, 19 passed; DRC, LVS
   and routing pass; the netlist did not read where a new buffer and its net
-  shared a name (fixed, not rerun). The splits must move to the tree stage
-  so that the balance reads only extracted nets: a trial of that (ac17978,
+  shared a name (fixed, not rerun). The split nets were timed without
+  wires at the balance (found in the second round, below). Moving the
+  splits to the tree stage was tried too: a trial of that (ac17978,
   reverted in f1ef675) bettered every tree-stage figure (offsets 5.3 to
   18.6 ps at SS, skew 75.0 ps) and lost them at global route, where the
   `clk` trunk's root net took 117 µm of M2 and the tile `clk` pins came
@@ -113,7 +126,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | Tile: synthesis to GDS, timing ECO, LEF and Liberty at three corners | done |
 | Tile: `signoff run` | SIGNOFF PASS |
 | Top: synthesis, floorplan, grid, placement, global route | tile origins on the track grids, no M7 reserve, rail stacks two cuts wide: 0 overflow after the tree and all repairs (8d9f3fa); edge pins moved off the first rail row's stacks (97bd23a, not yet routed) |
-| Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); the ECO in sessions with the clock wires kept (cf9b7a2 to 983925d) routes clean and loses the offsets on estimates of the split clock nets (run record "Top ECO in sessions, clock wires kept"); the splits belong in the tree stage, ahead of which the `clk` trunk's root must keep off M2 (trial reverted) |
+| Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); the ECO in sessions with the clock wires kept (cf9b7a2 to 983925d) routes clean and loses the offsets, its split clock nets having been timed without wires (run record "Top ECO in sessions, clock wires kept"); the sessions read the touched nets' estimates (b8f0770), and a second round on the trial's route with the clock nets as routed is in its route (run record "Top ECO, second round on the trial's route") |
 | Top: GDS, `signoff run` | pin buffer trial: SIGNOFF FAIL, 20 checks passed; routing, DRC, LVS and clocks pass; setup, hold and slew open (`signoff/pending`) |
 | Own checks (`make own-checks`) | flat timing measures skew per clock and phase and offsets per column, and in `shift` holds scan_en at the scan flops, so every register behind a clock gate is timed (c6bed6f); on the pin buffer trial hold-buffer area (18.11%) and flat timing fail, chains pass; `make own-checks-bad` passes (every check fails on its bad input, 59cb22c) |
 | RTL freeze | declared at 24826bd, tile die 89.802 x 89.640 um |
@@ -160,7 +173,7 @@ Murphi models need the Debian package `rumur`.
 | `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 46 min from synthesis (commit 40189f6), 31 of them in routing |
 | `make top-place`, `make top-grt` | top synthesis, floorplan, grid, placement, global route | 5 min at 8 threads to the placed top (commit 9f2c10e); the placement global route 3.5 min at 4 |
 | `make top-gds` | top clock tree, repair, global and detailed route, ECO, finish, timing by mode and corner, layout picture | at 6 threads on the pin buffer trial (facf393 to 779d6f1): clock tree 15 min, repair and test-mode hold 7 min, global route 10 min, detailed route 123 min for 7 passes, ECO 140 min, finish and final timing 8 min |
-| `make top-eco` | the timing ECO on the routed top: in func a session for slew and clock net splits, one for the boundary offsets and one for setup and hold, then one per test mode and corner, the last routing every edit and keeping untouched clock wires | sessions 13 min at 6 threads on the pin buffer trial (run C, adb57af), the last session 1 h 47 min with its route, beside a second route for its first hour |
+| `make top-eco` | the timing ECO on the routed top: in func a session for slew and clock net splits (none with `TOP_ECO_CLOCK_SPLITS=0`), one for the boundary offsets and one for setup and hold, then one per test mode and corner, then a last func session for slew and hold that routes every edit and keeps untouched clock wires | sessions 13 min at 6 threads on the pin buffer trial (run C, adb57af), the last session 1 h 47 min with its route, beside a second route for its first hour |
 | `make handoff` | every hand-off view of both levels and their manifest, from the final databases | 5 min at 2 threads |
 | `make model` | the Murphi protocol models | 10 min |
 | `make signoff` | every level to GDS, `signoff run` and the scan-shift IR configuration on each, the chain summaries, then the project's own checks | hours; the tile's `signoff run` took 19.4 min at `-j 6` (1.6d), the top's 27 min on 12 cores on the first pass |
