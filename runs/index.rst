@@ -37,6 +37,8 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top clock tree, pin buffers`_         top     sign-off    -93.1     --        -29.9 FF   0         0      5,474
 `Top ECO in sessions`_                 top     route       -180.5    -820.0    -52.3      0         0      5,348
 `Top ECO in sessions`_                 top     sign-off    -180.5    --        -52.3      0         0      5,348
+`Top ECO, second round`_               top     route       +13.3     0.0       -32.1      0         0      5,499
+`Top ECO, second round`_               top     sign-off    +9.1      --        -7.4 FF    0         0      5,499
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst
@@ -61,4 +63,5 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 .. _Top clock tree, third structure: top_clock_third.rst
 .. _Top route, third structure: top_route_third.rst
 .. _Top ECO in sessions: top_eco_sessions.rst
+.. _Top ECO, second round: top_eco_second_round.rst
 .. _Top clock tree, pin buffers: top_clock_pinbuf.rst

@@ -87,10 +87,88 @@ Route and final timing
 ----------------------
 
 Runs D and E were stopped in their routes once the fault above was found.
-Run F's last session started both routes at once on 6 threads each
+Run F's last session started both of its routes at once on 6 threads each
 (37,738 signal nets rerouted from their guides in F, 519 touched nets in
-F, touched). After 95 minutes both were in the router's first repair pass,
-F with 7,946 markers and F, touched with 1,195.
+F, touched). F's detailed route ended with 0 router violations, no antenna
+violation and every net routed (its last session took 120 minutes, the
+finish stage 2 and the six final timing stages 4). F, touched stopped
+after 111 minutes with DRT-1231 (a pin without an access point), as the
+third structure's touched-only route had; it is not kept.
+
+Run F, the flow's final timing (tiles by their views, one session a mode
+and corner, on the finish stage's extraction):
+
+.. csv-table::
+   :header: "mode, corner", "setup (ps)", "hold (ps)", "offsets (ps)", "skew, ``clk`` or phase 0 (ps)"
+   :widths: 20, 15, 20, 20, 25
+
+   "func, SS", "+13.3", "-32.1 (``scan_en`` into three SE pins of the core reset synchronizer, held by case analysis in sign-off; next -2.8)", "6.0 to 19.1", "97.6"
+   "func, FF", "+198.9", "+3.1", "9.7 to 17.5", "72.4"
+   "shift, SS", "+151.1", "+21.7", "--", "85.6"
+   "shift, FF", "+487.9", "+5.3", "--", "54.0"
+   "capture, SS", "+149.8", "+10.8", "8.0 to 14.3", "89.1"
+   "capture, FF", "+485.3", "-7.4", "5.7 to 17.4", "61.2"
+
+The last session's own figures after its route (every corner in one
+session) were setup +11.8 ps at SS and hold +10.8, +11.9 and +5.5 ps at
+SS, TT and FF, offsets 6.0 to 19.1 ps: the offsets that the balance set on
+the extraction held through the route to within 1.6 ps.
+
+Sign-off of run F
+-----------------
+
+``signoff run signoff/tsu.toml --out build/so_f/tsu -j 14`` (signoff
+1.6d) on F's final database, GDS and netlist (``build/tsu`` linked to
+``build/tsu_r10``, with the trial's synthesis netlist copied in), the tile
+of "Tile rebuilt by make", and the chain summaries traced on F's final
+database (equal to the committed ones): SIGNOFF FAIL, 28 passed, 1,129 s.
+Setup passes in every mode and corner (+9.1 ps), as do the clocks (port
+skew included), DRC, LVS, routing, parasitics, IR drop (41.78 mW), the
+netlist checks and crossings. The lines that decided::
+
+   OPEN  electrical   slew/func/SS: 118 pins over; worst wire10477/A 0.6508 ns (at most 0.32)
+   FAIL  slack        pending/setup/func/*: nothing fails under the pending row tsu:slack:setup/func/*: remove the row
+   FAIL  slack        hold/capture/FF: -0.007436 ns, u_tile2/req_ptr[6] to u_request_merge/gen_tile[2].u_request_skid/skid_data[6]$_DFF_P_/D; 6 of 18459 endpoints miss
+   FAIL  record       the figures differ from the first pass's, which runs/signoff.csv held
+
+The setup row was taken out of ``signoff/pending``, the hold and slew rows
+now give this run's misses, and the run was repeated on the same files
+with ``--record`` (``--out build/so_f2/tsu -j 13``, 1,193 s): SIGNOFF OPEN,
+28 passed; open: slack (hold, capture at FF, -7.4 ps on 6 endpoints) and
+electrical (118 slew misses at SS); the 19 figures went to
+``runs/signoff.csv`` (setup +9.1 ps, hold -7.4 ps, 41.78 mW, cell area
+5,498.5 µm², 620,533 µm of wire). Every check that fails is on the pending
+list; the top is not signed off.
+
+Own checks on run F
+-------------------
+
+Flat timing (``scripts/flat_timing.tcl`` on the sign-off netlists and
+parasitics of both levels, 2 threads, ``build/own_f``):
+
+.. csv-table::
+   :header: "mode, corner", "setup (ps)", "hold (ps)", "skew, ``clk`` or phase 0 (ps)", "offsets (ps)", "verdict"
+   :widths: 16, 12, 26, 16, 14, 16
+
+   "func, SS", "+13.3", "+10.5", "103.2", "9.5 to 22.6", "FAIL (skew)"
+   "func, FF", "pass", "-4.0 (``u_fill_link_end`` header registers)", "77.4", "13.1 to 20.9", "FAIL (hold)"
+   "shift, SS", "+154.2", "-9.7 (inside the tiles)", "94.0", "--", "FAIL (hold)"
+   "shift, FF", "pass", "-16.7 (inside the tiles)", "65.3", "--", "FAIL (hold)"
+   "capture, SS", "+157.7", "-9.7 (inside the tiles)", "94.0", "9.7 to 18.4", "FAIL (hold)"
+   "capture, FF", "pass", "-16.7 (inside the tiles)", "65.3", "8.2 to 21.5", "FAIL (hold)"
+
+Every column's offset is inside 0 to 25 ps in ``func`` and ``capture`` at
+both corners, every register gets a rising edge, and every phase's skew is
+within 100 ps; ``clk`` at SS is 3.2 ps over. The hold misses in ``shift``
+and ``capture`` are inside the tiles, on scan and data steps into
+``u_ring_slave/node_count_copy[10]`` and ``[11]`` of every tile (-15.6 ps
+at FF in tile 1): they are not seen where the tile is timed alone or by its
+views. In the test modes both of a tile's clock pins carry one phase, and
+the top's ``ring_clk`` pins arrive 8 to 15 ps before its ``clk`` pins
+(flow's figures, above): the likely cause, not yet traced.
+
+Hold-buffer area (``make own-hold-buffers-top`` on F's final database):
+FAIL, 18.39% of the cell area (9,865 HB4 cells), limit 8%.
 
 Left open
 ---------

@@ -9,10 +9,13 @@ request. It is built as eight copies of one hardened tile, `tsu_tile`, under
 a top level, `tsu`, in ASAP7 at 1.0 GHz, with all storage in flip-flops and
 no macros.
 
-<img src="runs/images/tsu_tile_routed.png" width="320" alt="Routed tsu_tile, cells coloured by unit">
+<img src="runs/images/tsu_tile_routed.png" width="320" alt="Routed tsu_tile, cells coloured by unit"> <img src="runs/images/tsu_routed_eco2.png" width="480" alt="Routed tsu top after the second ECO round (run F)">
 
 The routed tile (89.8 x 89.6 um): node input along the south edge, the sort
-network above it, stack, pop and spill logic in the middle and north.
+network above it, stack, pop and spill logic in the middle and north. The
+routed top of run F (406.8 x 209.0 um): eight tiles in four columns and two
+rows, the node retiming along the south edge, requests along the north,
+spill and refill down the east edge and along the middle channel.
 
 ## Status
 
@@ -26,9 +29,29 @@ is recorded in `runs/`, and each figure below names its run and commit.
   `func` (run record "Tile rebuilt by make"). An earlier rebuild at
   1cc632b reproduced the signed-off tile of a87ce15 to the byte. This tile's
   views are the ones the top uses.
-- **Top: last full sign-off, not signed off.** The pin buffer trial
-  (last bullet below) gave SIGNOFF FAIL with 20 checks passed; its misses
-  stand in `signoff/pending`. The first pass (f720607, run record "Top
+- **Top: SIGNOFF OPEN, the best top so far, not signed off.** Commits
+  c8c336d to cb2fff1, run F (run record "Top ECO, second round on the
+  trial's route"; `build/tsu_r10`): a second ECO round on the pin buffer
+  trial's routed ECO, with the clock nets left as routed. The sessions had
+  timed every net that an earlier session had touched without a wire,
+  since `read_spef` drops the parasitics of every net that its file leaves
+  out; each session now reads the extraction with those nets' placement
+  estimates written into it. The balance set the offsets by resizing
+  alone, and they held through the route: 6.0 to 19.1 ps at SS and 9.7 to
+  17.5 ps at FF in `func` (flow's final timing). `signoff run --record`
+  on it: SIGNOFF OPEN, 28 checks passed; setup passes in every mode and
+  corner (+9.1 ps), as do the clocks, DRC, LVS, routing, IR drop (41.78 mW)
+  and the netlist checks; open (`signoff/pending`): hold -7.4 ps at FF in
+  `capture` on six request skid inputs, and 118 slew misses at SS on long
+  spill link and wire buffer nets. Own checks: flat timing fails on `clk`
+  skew (103.2 ps at SS) and on hold (-4.0 ps at FF in `func`; -16.7 ps at
+  FF in the test modes inside the tiles, seen only flat); hold buffers
+  18.39%. Run F is a trial: its second round was started by hand on the
+  trial's routed ECO with the command lines that `make top-eco` prints;
+  `make top-gds` from synthesis runs one ECO round, with the splits, and
+  has not been run with this session's ECO.
+- **Top: earlier full sign-offs.** The pin buffer trial gave SIGNOFF
+  FAIL with 20 checks passed; the first pass (f720607, run record "Top
   sign-off, first full run") had 21 passed and 8 failed, with 3,999 router
   markers, 736 DRC markers and 82 shorts, all gone on the trial.
 - **Top: third clock structure, rebuilt by make to global route and
@@ -46,25 +69,13 @@ is recorded in `runs/`, and each figure below names its run and commit.
   ECO's `func` session on it takes setup at SS from -110.0 to -21.7 ps and
   hold from -100.6 to -28.7 ps at FF before its own route, which was not
   run to the end (run record "Top route, third structure").
-- **Open at the top** (pin buffer trial, `signoff/pending`): setup
-  -93.1 ps at SS on inputs into clock gate enables; hold -29.9 ps at FF in
-  every mode; 209 slew misses on the unbuffered `scan_mode` net; the
-  boundary offsets after the ECO's last route (-24.0 to 30.4 ps at SS in
-  `func`, own flat timing; `capture` within 2 ps of `func`); skew 110.8 ps
-  at SS; hold buffers 18.11% of the top's cell area (limit under 8%), of
+- **Open at the top** (run F, `signoff/pending`): hold -7.4 ps at FF in
+  `capture` on six request skid inputs, which the ECO's resizer counts as
+  met (it estimates from placement each net on which it tries a move and
+  takes it back); 118 slew misses at SS; flat timing's `clk` skew 103.2 ps
+  at SS and hold misses inside the tiles in the test modes (seen only
+  flat); hold buffers 18.39% of the top's cell area (limit under 8%), of
   which the 3,072 node bus inputs' hold cells alone are about 5.8%.
-- **Top: a second ECO round on the trial's route, in progress.** Commits
-  c8c336d to cb2fff1 (run record "Top ECO, second round on the trial's
-  route"): the sessions had timed every net that an earlier session had
-  touched without a wire, since `read_spef` drops the parasitics of every
-  net that its file leaves out; each session now reads the extraction with
-  those nets' placement estimates written into it. Run F, on the pin
-  buffer trial's routed ECO with the clock nets left as routed, sets the
-  offsets by resizing alone to 5.9 to 17.5 ps at SS and 9.5 to 17.7 ps at
-  FF on the extraction, and ends its sessions with setup +10.4 ps at SS,
-  hold met in `func` and `shift` and -5.3 ps on six request skid inputs in
-  `capture` at FF, before its route. Its route was running when this
-  README was written; the run record has its state.
 - **Top: ECO in sessions, fifth attempt at the offsets, worse than the
   trial.** Commits cf9b7a2 to 983925d (run record "Top ECO in sessions,
   clock wires kept", on the trial's detailed route): the ECO found why the
@@ -85,7 +96,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
   reverted in f1ef675) bettered every tree-stage figure (offsets 5.3 to
   18.6 ps at SS, skew 75.0 ps) and lost them at global route, where the
   `clk` trunk's root net took 117 µm of M2 and the tile `clk` pins came
-  65 to 75 ps late. The pin buffer trial stays the best routed top.
+  65 to 75 ps late.
 - **Top: routed clean.** With the grid stage moving the edge pins off the
   first rail row's stacks (97bd23a), a make build from synthesis routes
   with 0 router markers, every net routed, no antenna violation (run record
@@ -126,9 +137,9 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | Tile: synthesis to GDS, timing ECO, LEF and Liberty at three corners | done |
 | Tile: `signoff run` | SIGNOFF PASS |
 | Top: synthesis, floorplan, grid, placement, global route | tile origins on the track grids, no M7 reserve, rail stacks two cuts wide: 0 overflow after the tree and all repairs (8d9f3fa); edge pins moved off the first rail row's stacks (97bd23a, not yet routed) |
-| Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); the ECO in sessions with the clock wires kept (cf9b7a2 to 983925d) routes clean and loses the offsets, its split clock nets having been timed without wires (run record "Top ECO in sessions, clock wires kept"); the sessions read the touched nets' estimates (b8f0770), and a second round on the trial's route with the clock nets as routed is in its route (run record "Top ECO, second round on the trial's route") |
-| Top: GDS, `signoff run` | pin buffer trial: SIGNOFF FAIL, 20 checks passed; routing, DRC, LVS and clocks pass; setup, hold and slew open (`signoff/pending`) |
-| Own checks (`make own-checks`) | flat timing measures skew per clock and phase and offsets per column, and in `shift` holds scan_en at the scan flops, so every register behind a clock gate is timed (c6bed6f); on the pin buffer trial hold-buffer area (18.11%) and flat timing fail, chains pass; `make own-checks-bad` passes (every check fails on its bad input, 59cb22c) |
+| Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); the ECO in sessions with the clock wires kept (cf9b7a2 to 983925d) routes clean and loses the offsets, its split clock nets having been timed without wires (run record "Top ECO in sessions, clock wires kept"); the sessions read the touched nets' estimates (b8f0770), and a second round on the trial's route with the clock nets as routed routes clean and holds its offsets (run F; run record "Top ECO, second round on the trial's route") |
+| Top: GDS, `signoff run` | run F: SIGNOFF OPEN, 28 checks passed, figures recorded in `runs/signoff.csv`; setup, routing, DRC, LVS, clocks and IR drop pass; hold in `capture` at FF and slew open (`signoff/pending`); not signed off |
+| Own checks (`make own-checks`) | flat timing measures skew per clock and phase and offsets per column, and in `shift` holds scan_en at the scan flops, so every register behind a clock gate is timed (c6bed6f); on run F hold-buffer area (18.39%) and flat timing (clk skew 103.2 ps at SS, hold) fail, the chain summaries traced on its final database equal the committed ones; `make own-checks-bad` passes (every check fails on its bad input, 59cb22c) |
 | RTL freeze | declared at 24826bd, tile die 89.802 x 89.640 um |
 | IR drop in scan shift | configurations `signoff/tsu_shift_ir.toml` and `signoff/tsu_tile_shift_ir.toml`, on the bench run `shift_power` |
 | Hand-off | `make handoff` builds every view of both levels with a manifest (tried on the first-pass databases); integration notes in `doc/integration.rst` |
@@ -140,7 +151,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | setup at SS, tile | >= 0, 1.0 GHz | +13.6 ps (sign-off) | Tile rebuilt by make, 40189f6 |
 | hold at SS, TT and FF, tile | >= 0 | +7.2 ps at FF (sign-off) | Tile rebuilt by make, 40189f6 |
 | placed setup at SS, top | within 5% of the period | -4.7 ps, one endpoint | Top placement on the fixed RTL (trial E), 863f10f |
-| setup and hold, top | >= 0 in every mode | func SS setup -93.1 ps on 22 endpoints; hold -29.9 ps at FF in func, shift and capture, -12.9 ps at SS in shift and capture (sign-off) | Top clock tree, pin buffers, facf393 to 779d6f1 |
+| setup and hold, top | >= 0 in every mode | setup +9.1 ps (every mode and corner); hold met in func and shift, -7.4 ps at FF in capture on 6 endpoints (sign-off); flat: hold -4.0 ps at FF in func, -16.7 ps at FF inside the tiles in shift and capture (own check) | Top ECO, second round (run F), b8f0770 |
 | throughput | >= 500 nodes per ray per 1,000 cycles | 533.6 (3,735.2 per 1,000 cycles, 7 rays) | bench, 24826bd |
 | node in to request out | <= 8 cycles | 7 | bench, 24826bd |
 | tile cells | about 27,000 | 26,472 at `RAYS` = 7 (synthesis) | `make cell-count`, 96cba80 |
@@ -148,15 +159,15 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | tile utilization | 54% | 54.12% at the floorplan | Tile sign-off after the ECO, a87ce15 |
 | tile outline | square to 1.2:1 | 89.802 x 89.640 um | Tile sign-off after the ECO, a87ce15 |
 | SLVT share | <= 25% per level | tile 0%; top 0% at synthesis | Tile sign-off after the ECO, a87ce15 |
-| hold buffers | < 8% of cell area | tile 4.15% (own check on the rebuilt tile); top 18.11% on the pin buffer trial's final database (own check, 9,722 cells; the flow counts 14.89%), 14.73% on the first pass (own check) | Tile rebuilt by make, 40189f6; Top clock tree, pin buffers, 779d6f1; Top sign-off, first full run, f720607 |
-| clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top, own flat timing on the pin buffer trial's final netlists: clk 110.8 ps at SS and 78.3 ps at FF, phase 0 116.0 ps at SS in shift and capture, the other phases 47.1 to 82.1 ps | Tile sign-off after the ECO, a87ce15; Top clock tree, pin buffers, 779d6f1 |
-| boundary offset | tile 0 to 25 ps before the top | pin buffer trial: 8.1 to 18.9 ps at SS in func after the clock ECO on extracted wires; -22.8 to 25.0 ps at SS in func and -24.5 to 26.1 ps in capture after the ECO's last route rerouted the clock nets (flow's final timing); ECO in sessions: 17.5 to 22.5 ps at SS on its balance, 68.3 to 103.7 ps at SS on the final extraction (flow's final timing) | Top clock tree, pin buffers, 779d6f1; Top ECO in sessions, clock wires kept, adb57af |
-| clock-pin slew at TT | <= 60 ps | tile 49.8 ps, sign-off clocks check passes; top 36.9 ps, sign-off clocks check passes (pin buffers at the tile clock pins) | Tile rebuilt by make, 40189f6; Top clock tree, pin buffers, facf393 to 779d6f1 |
-| static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.69 mW (signoff 1.6d, today's tile runs); top 1.74% (virus, 41.76 mW) on the pin buffer trial, 1.04% in scan shift (39.1 mW) on the first pass | Tile rebuilt by make, 40189f6; Top clock tree, pin buffers, 779d6f1; Top sign-off, first full run, f720607 |
+| hold buffers | < 8% of cell area | tile 4.15% (own check on the rebuilt tile); top 18.39% on run F's final database (own check, 9,865 cells; the flow counts 15.15%), 18.11% on the pin buffer trial | Tile rebuilt by make, 40189f6; Top ECO, second round (run F), b8f0770 |
+| clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top, own flat timing on run F's sign-off netlists: clk 103.2 ps at SS and 77.4 ps at FF, phase 0 94.0 ps at SS in shift and capture, the other phases 47.1 to 88.4 ps | Tile sign-off after the ECO, a87ce15; Top ECO, second round (run F), b8f0770 |
+| boundary offset | tile 0 to 25 ps before the top | run F: 8.2 to 22.6 ps in func and capture at SS and FF (own flat timing), 5.7 to 19.1 ps (flow's final timing); pin buffer trial: 8.1 to 18.9 ps at SS in func after the clock ECO on extracted wires; -22.8 to 25.0 ps at SS in func and -24.5 to 26.1 ps in capture after the ECO's last route rerouted the clock nets (flow's final timing); ECO in sessions: 17.5 to 22.5 ps at SS on its balance, 68.3 to 103.7 ps at SS on the final extraction (flow's final timing) | Top clock tree, pin buffers, 779d6f1; Top ECO in sessions, clock wires kept, adb57af; Top ECO, second round (run F), b8f0770 |
+| clock-pin slew at TT | <= 60 ps | tile 49.8 ps, sign-off clocks check passes; top 36.6 ps, sign-off clocks check passes | Tile rebuilt by make, 40189f6; Top ECO, second round (run F), b8f0770 |
+| static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.69 mW (signoff 1.6d, today's tile runs); top 1.76% (virus, 41.78 mW) on run F, 1.04% in scan shift (39.1 mW) on the first pass | Tile rebuilt by make, 40189f6; Top ECO, second round (run F), b8f0770; Top sign-off, first full run, f720607 |
 | scan chains | <= 800 flops, 5% balance in a tile | tile 8 of 735 or 736, top 9 of 789 or 790 | Tile placement at seven rays; Top placement on the fixed RTL, 863f10f |
 | top outline and channels | bands and channels <= 10 um, die <= 85,640 um2 | 406.782 x 208.980 um (85,009 um2), widest band 9.984 um | Top floorplan on the track grids, 2cf08b2 |
 | top global route | no overflow | 0 after the tree and all repairs | Top rebuild by make, 9f2c10e; Top clock tree, third structure, 8d9f3fa |
-| top routing and DRC | clean | 0 router markers, 0 DRC violations, LVS traced clean (sign-off on the pin buffer trial) | Top clock tree, pin buffers, facf393 to 779d6f1 |
+| top routing and DRC | clean | 0 router markers, 0 DRC violations, LVS traced clean (sign-off on run F) | Top ECO, second round (run F), b8f0770 |
 
 ## Using the repository
 
@@ -173,7 +184,7 @@ Murphi models need the Debian package `rumur`.
 | `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 46 min from synthesis (commit 40189f6), 31 of them in routing |
 | `make top-place`, `make top-grt` | top synthesis, floorplan, grid, placement, global route | 5 min at 8 threads to the placed top (commit 9f2c10e); the placement global route 3.5 min at 4 |
 | `make top-gds` | top clock tree, repair, global and detailed route, ECO, finish, timing by mode and corner, layout picture | at 6 threads on the pin buffer trial (facf393 to 779d6f1): clock tree 15 min, repair and test-mode hold 7 min, global route 10 min, detailed route 123 min for 7 passes, ECO 140 min, finish and final timing 8 min |
-| `make top-eco` | the timing ECO on the routed top: in func a session for slew and clock net splits (none with `TOP_ECO_CLOCK_SPLITS=0`), one for the boundary offsets and one for setup and hold, then one per test mode and corner, then a last func session for slew and hold that routes every edit and keeps untouched clock wires | sessions 13 min at 6 threads on the pin buffer trial (run C, adb57af), the last session 1 h 47 min with its route, beside a second route for its first hour |
+| `make top-eco` | the timing ECO on the routed top: in func a session for slew and clock net splits (none with `TOP_ECO_CLOCK_SPLITS=0`), one for the boundary offsets and one for setup and hold, then one per test mode and corner, then a last func session for slew and hold that routes every edit and keeps untouched clock wires | sessions 12 min at 6 threads and the last session 2 h with its route, beside a second route, in run F (b8f0770) |
 | `make handoff` | every hand-off view of both levels and their manifest, from the final databases | 5 min at 2 threads |
 | `make model` | the Murphi protocol models | 10 min |
 | `make signoff` | every level to GDS, `signoff run` and the scan-shift IR configuration on each, the chain summaries, then the project's own checks | hours; the tile's `signoff run` took 19.4 min at `-j 6` (1.6d), the top's 27 min on 12 cores on the first pass |
