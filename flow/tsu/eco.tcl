@@ -89,9 +89,9 @@ if { $session eq "extract" } {
 # extraction left every listed net without a wire. Up to this fix every
 # session after the first timed the earlier sessions' edits so, until the
 # resizer estimated a net again by editing near it: run D's func session
-# set a spill chain step to +8.0 ps at FF, and the same database read
-# -18.3 ps when opened again; with the estimates written into the file it
-# reads +18.7 ps, as the session left it. The split clock nets of run C,
+# left func hold at +8.0 ps at FF, and its database read -18.3 ps when
+# opened again; run E's func output read -22.5 ps so, and +8.0 ps, as its
+# session left it, with the estimates written into the file. The split clock nets of run C,
 # timed without wires at the balance, are the likely cause of its top
 # registers coming 60 to 80 ps later on the final extraction. The
 # estimates are written by estimate_parasitics -spef_file, one file a
