@@ -163,9 +163,14 @@ within 100 ps; ``clk`` at SS is 3.2 ps over. The hold misses in ``shift``
 and ``capture`` are inside the tiles, on scan and data steps into
 ``u_ring_slave/node_count_copy[10]`` and ``[11]`` of every tile (-15.6 ps
 at FF in tile 1): they are not seen where the tile is timed alone or by its
-views. In the test modes both of a tile's clock pins carry one phase, and
-the top's ``ring_clk`` pins arrive 8 to 15 ps before its ``clk`` pins
-(flow's figures, above): the likely cause, not yet traced.
+views. The worst, read again with a path report (``shift``, FF): launch
+at ``u_tile1/u_ring_slave/node_count_snapshot[13]`` with the clock at
+403.9 ps, capture at ``node_count_copy[10]`` at 500.3 ps, two of the
+tile's hold buffers between (27.6 ps), 36.0 ps of reconvergence credit.
+In the test modes both of a tile's clock pins carry one phase, and the
+top's ``ring_clk`` pins arrive 8 to 15 ps before its ``clk`` pins (flow's
+figures, above); which of the tile's trees each register hangs on, and so
+how much of the 96 ps the top gives, is not yet traced.
 
 Hold-buffer area (``make own-hold-buffers-top`` on F's final database):
 FAIL, 18.39% of the cell area (9,865 HB4 cells), limit 8%.
