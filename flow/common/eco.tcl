@@ -18,6 +18,39 @@ proc load_extracted { name corners } {
   set_wire_parasitics
 }
 
+# Read an extraction with the nets listed in the file list estimated from
+# placement, at each corner, and with the pins listed in the file renames
+# renamed (spef_filter.py). read_spef takes each net's parasitics from the
+# file that it reads alone, so the estimates (estimate_parasitics
+# -spef_file, one file a corner where several are loaded) are copied into
+# the extraction rather than read ahead of it.
+proc read_estimated_extraction { spef list corners stem { renames "" } } {
+  foreach file [glob -nocomplain $stem*.spef] {
+    file delete $file
+  }
+  estimate_parasitics -placement -spef_file $stem.spef
+  foreach corner $corners {
+    set estimates ${stem}_$corner.spef
+    if { ![file exists $estimates] && [llength $corners] == 1 } {
+      set estimates $stem.spef
+    }
+    if { ![file exists $estimates] } {
+      error "estimate_parasitics wrote no $estimates"
+    }
+    set filtered ${stem}_filtered_$corner.spef
+    set command [list python3 $::env(FLOW_COMMON)/spef_filter.py $spef $filtered $list --estimates $estimates]
+    if { $renames ne "" } {
+      lappend command --renames $renames
+    }
+    puts [exec {*}$command]
+    read_spef -corner $corner $filtered
+    file delete $filtered
+  }
+  foreach file [glob -nocomplain $stem*.spef] {
+    file delete $file
+  }
+}
+
 # Worst setup slack, total negative setup slack and worst hold slack of each
 # corner, in ps
 proc report_mode_slack { label modes corners } {

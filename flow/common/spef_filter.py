@@ -15,6 +15,12 @@ and copied into the output here (--estimates), with their names written
 out, since the two files number their names apart. A coupling capacitance
 between a kept net and a touched one is kept as a capacitance to ground on
 the kept net's node.
+
+A last ECO round that puts a cell beside a pin (a delay cell beside a
+register's input, a buffer beside a driver) leaves the routed wire where
+it was, and only the pin at its end changes. --renames lists such pins,
+one "old_cell old_pin new_cell new_pin" a line, and the net keeps its
+extraction with the new cell's pin in the old one's place.
 """
 
 import argparse
@@ -75,18 +81,55 @@ def read_unit(line, units):
         units[fields[0]] = float(fields[1]) * UNITS[fields[2]]
 
 
-def copy_extraction(spef, output, touched, units):
-    """Write the header, the name map and every untouched net of spef."""
+PIN = re.compile(r"(?<![\w\\])(\*\d+|[^\s*:]+):([^\s:]+)")
+
+
+def read_renames(path):
+    """Pins to rename: {(old cell, old pin): (new cell, new pin)}, plain."""
+    renames = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 4:
+            sys.exit(f"spef_filter.py: unread rename line: {line.strip()}")
+        # The new cell is named as the extraction's name map names cells,
+        # with its bus brackets escaped
+        renames[(plain(fields[0]), plain(fields[1]))] = (re.sub(r"([\[\]])", r"\\\1", plain(fields[2])), fields[3])
+    return renames
+
+
+def rename_pins(line, names, renames, found):
+    """The line with every listed pin written as its new cell's pin."""
+
+    def swap(match):
+        cell = plain(names.get(match.group(1), match.group(1)))
+        key = (cell, plain(match.group(2)))
+        if key not in renames:
+            return match.group(0)
+        found.add(key)
+        new_cell, new_pin = renames[key]
+        return f"{new_cell}:{new_pin}"
+
+    return PIN.sub(swap, line)
+
+
+def copy_extraction(spef, output, touched, units, renames=None):
+    """Write the header, the name map and every untouched net of spef,
+    with the listed pins renamed."""
     names = {}
     kept = dropped = grounded = 0
     state = ["header"]
     skipping = False
     in_caps = False
+    found = set()
     with open(spef) as source:
         for line in source:
             if in_header(line, state, names, units):
                 output.write(line)
                 continue
+            if renames and not skipping and not line.startswith("*D_NET"):
+                line = rename_pins(line, names, renames, found)
             if line.startswith("*D_NET"):
                 fields = line.split()
                 if len(fields) < 3:
@@ -113,6 +156,10 @@ def copy_extraction(spef, output, touched, units):
             output.write(line)
     if kept == 0:
         sys.exit(f"spef_filter.py: no net of {spef} kept")
+    if renames and len(found) != len(renames):
+        missing = sorted(set(renames) - found)
+        sys.exit(f"spef_filter.py: {len(missing)} pins to rename not found in kept nets, "
+                 f"first {missing[0][0]}:{missing[0][1]}")
     return kept, dropped, grounded
 
 
@@ -179,12 +226,14 @@ def main():
     parser.add_argument("output")
     parser.add_argument("touched")
     parser.add_argument("--estimates", help="SPEF of placement estimates for the touched nets")
+    parser.add_argument("--renames", help="pins to rename, old cell, old pin, new cell and new pin a line")
     args = parser.parse_args()
+    renames = read_renames(args.renames) if args.renames else None
 
     touched = {plain(line.strip()) for line in Path(args.touched).read_text().splitlines() if line.strip()}
     with open(args.output, "w") as output:
         units = {}
-        kept, dropped, grounded = copy_extraction(args.spef, output, touched, units)
+        kept, dropped, grounded = copy_extraction(args.spef, output, touched, units, renames)
         copied = set()
         if args.estimates:
             copied = copy_estimates(args.estimates, output, touched, units)
@@ -192,6 +241,8 @@ def main():
     if args.estimates:
         message += f", {len(copied)} of {len(touched)} listed nets estimated in {args.estimates}"
         message += f", {grounded} couplings to them grounded"
+    if renames:
+        message += f", {len(renames)} pins renamed"
     print(message)
 
 

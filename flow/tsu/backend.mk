@@ -154,10 +154,48 @@ TOP_ECO := $(TOP)/7_route.spef $(TOP)/9_0_eco_split.odb $(TOP)/9_0_eco_clock.odb
 $(TOP_ECO): private TOP_CORES = $(TOP_ROUTE_CORES)
 $(TOP_ECO): private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES)
 
-# The finish stage reads the ECO's database. TOP_ROUTED=7_route skips the
-# ECO and finishes the detailed route as it stands.
-TOP_ROUTED ?= 9_eco
-TOP_ROUTED_STAMP := $(if $(filter 7_route,$(TOP_ROUTED)),$(TOP)/detail_route.stamp,$(TOP)/eco.stamp)
+# The last ECO round: slew, then hold in each mode at FF, by explicit edits
+# timed on the ECO's extraction, and a route of the touched nets alone
+$(TOP)/fix.stamp: $(TOP)/9_eco.odb FORCE
+	@$(STAMP) $@ --files $(TOP)/eco.stamp $(TOP_LATE) $(TOP_ECO_VIEWS) flow/common/eco.tcl flow/tsu/eco_fix.tcl \
+		flow/common/spef_filter.py --text "$(DONT_USE) | $(TOP_ROUTE_CORES)"
+
+$(TOP)/9_7_fix_slew.odb: $(TOP)/fix.stamp
+	$(call top_stage,9_7_fix_slew,flow/tsu/eco_fix.tcl)
+
+$(TOP)/9_7_fix_slew.odb: private TOP_ENV += TOP_FIX_SESSION=slew
+
+$(TOP)/9_7_fix_hold_func.odb: $(TOP)/9_7_fix_slew.odb
+	$(call top_stage,9_7_fix_hold_func,flow/tsu/eco_fix.tcl)
+
+$(TOP)/9_7_fix_hold_func.odb: private TOP_ENV += TOP_FIX_SESSION=hold_func
+
+$(TOP)/9_7_fix_hold_capture.odb: $(TOP)/9_7_fix_hold_func.odb
+	$(call top_stage,9_7_fix_hold_capture,flow/tsu/eco_fix.tcl)
+
+$(TOP)/9_7_fix_hold_capture.odb: private TOP_ENV += TOP_FIX_SESSION=hold_capture
+
+$(TOP)/9_7_fix_hold_shift.odb: $(TOP)/9_7_fix_hold_capture.odb
+	$(call top_stage,9_7_fix_hold_shift,flow/tsu/eco_fix.tcl)
+
+$(TOP)/9_7_fix_hold_shift.odb: private TOP_ENV += TOP_FIX_SESSION=hold_shift
+
+$(TOP)/9_fix.odb: $(TOP)/9_7_fix_hold_shift.odb
+	$(call top_stage,9_8_fix_route,flow/tsu/eco_fix.tcl)
+
+$(TOP)/9_fix.odb: private TOP_ENV += TOP_FIX_SESSION=route
+
+TOP_FIX := $(TOP)/9_7_fix_slew.odb $(TOP)/9_7_fix_hold_func.odb $(TOP)/9_7_fix_hold_capture.odb \
+	$(TOP)/9_7_fix_hold_shift.odb $(TOP)/9_fix.odb
+$(TOP_FIX): private TOP_CORES = $(TOP_ROUTE_CORES)
+$(TOP_FIX): private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES)
+
+# The finish stage reads the last ECO round's database. TOP_ROUTED=9_eco
+# finishes the ECO without its last round, TOP_ROUTED=7_route the detailed
+# route as it stands.
+TOP_ROUTED ?= 9_fix
+TOP_ROUTED_STAMP := $(if $(filter 7_route,$(TOP_ROUTED)),$(TOP)/detail_route.stamp,$(if \
+	$(filter 9_eco,$(TOP_ROUTED)),$(TOP)/eco.stamp,$(TOP)/fix.stamp))
 
 $(TOP)/finish.stamp: $(TOP)/$(TOP_ROUTED).odb $(TILE_GDS) FORCE
 	@$(STAMP) $@ --files $(TOP)/route.stamp $(TOP_ROUTED_STAMP) $(TOP_LATE) $(TILE_GDS) flow/tsu/finish.tcl \
@@ -189,5 +227,5 @@ $(TOP_TIMING): private TOP_ENV += TOP_MODE=$(word 1,$(subst _, ,$*)) TOP_CORNER=
 .PHONY: top-cts top-route top-eco top-gds
 top-cts: $(TOP)/6_cts.odb
 top-route: $(TOP)/7_route.odb
-top-eco: $(TOP)/9_eco.odb
+top-eco: $(TOP)/9_fix.odb
 top-gds: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP_TIMING) $(TOP)/final.png

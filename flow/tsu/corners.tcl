@@ -258,3 +258,14 @@ proc hold_scan_en_at_flops {} {
   puts "step: scan_en held at [llength $pins] SE and tile pins, $gated clock gates pass a rising\
     edge, [llength $blocked] pass none[expr { [llength $blocked] ? ", first [lindex $blocked 0]" : "" }]"
 }
+
+# Take the fillers out and open the global route for an ECO's edits, with
+# the route stage's layers and reserves
+proc start_incremental_route {} {
+  remove_fillers
+  set_routing_layers -signal M2-M8 -clock M6-M8
+  set_global_routing_layer_adjustment M2-M6 0.25
+  set_global_routing_layer_adjustment M7 0.0
+  set_global_routing_layer_adjustment M8 1.0
+  global_route -start_incremental
+}

@@ -98,28 +98,7 @@ if { $session eq "extract" } {
 # corner where several are loaded, and copied in by spef_filter.py.
 proc read_session_parasitics { base list corners } {
   global build_dir output
-  set stem $build_dir/$output.estimates
-  foreach file [glob -nocomplain $stem*.spef] {
-    file delete $file
-  }
-  estimate_parasitics -placement -spef_file $stem.spef
-  foreach corner $corners {
-    set estimates ${stem}_$corner.spef
-    if { ![file exists $estimates] && [llength $corners] == 1 } {
-      set estimates $stem.spef
-    }
-    if { ![file exists $estimates] } {
-      error "estimate_parasitics wrote no $estimates"
-    }
-    set spef $build_dir/$output.$corner.spef
-    puts [exec python3 $::env(FLOW_COMMON)/spef_filter.py $build_dir/$base.spef $spef $list \
-      --estimates $estimates]
-    read_spef -corner $corner $spef
-    file delete $spef
-  }
-  foreach file [glob -nocomplain $stem*.spef] {
-    file delete $file
-  }
+  read_estimated_extraction $build_dir/$base.spef $list $corners $build_dir/$output.estimates
 }
 
 # Open a session's input whose edits are not yet routed: the nets listed
@@ -460,12 +439,7 @@ proc remove_input_hold_cells {} {
 
 # Take the fillers out and open the global route for the edits, with the
 # route stage's layers and reserves
-remove_fillers
-set_routing_layers -signal M2-M8 -clock M6-M8
-set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M7 0.0
-set_global_routing_layer_adjustment M8 1.0
-global_route -start_incremental
+start_incremental_route
 
 # Record every cell and every net's pins, and the room between the cells
 set cells_before [record_cells $block]
