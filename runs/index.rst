@@ -39,6 +39,8 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top ECO in sessions`_                 top     sign-off    -180.5    --        -52.3      0         0      5,348
 `Top ECO, second round`_               top     route       +13.3     0.0       -32.1      0         0      5,499
 `Top ECO, second round`_               top     sign-off    +9.1      --        -7.4 FF    0         0      5,499
+`Top ECO, last rounds`_                top     route       +22.9     0.0       -32.2      0         0      5,515
+`Top ECO, last rounds`_                top     sign-off    +8.3      --        -0.6 FF    0         0      5,515
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst
@@ -64,4 +66,5 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 .. _Top route, third structure: top_route_third.rst
 .. _Top ECO in sessions: top_eco_sessions.rst
 .. _Top ECO, second round: top_eco_second_round.rst
+.. _Top ECO, last rounds: top_eco_last_round.rst
 .. _Top clock tree, pin buffers: top_clock_pinbuf.rst

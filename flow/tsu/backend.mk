@@ -154,48 +154,49 @@ TOP_ECO := $(TOP)/7_route.spef $(TOP)/9_0_eco_split.odb $(TOP)/9_0_eco_clock.odb
 $(TOP_ECO): private TOP_CORES = $(TOP_ROUTE_CORES)
 $(TOP_ECO): private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES)
 
-# The last ECO round: slew, then hold in each mode at FF, by explicit edits
-# timed on the ECO's extraction, and a route of the touched nets alone
-$(TOP)/fix.stamp: $(TOP)/9_eco.odb FORCE
-	@$(STAMP) $@ --files $(TOP)/eco.stamp $(TOP_LATE) $(TOP_ECO_VIEWS) flow/common/eco.tcl flow/tsu/eco_fix.tcl \
-		flow/common/spef_filter.py --text "$(DONT_USE) | $(TOP_ROUTE_CORES)"
+# The last ECO rounds: slew, then hold in each mode at FF, by explicit edits
+# timed on the extraction, and a route of the touched nets alone. The first
+# round works on the ECO's result, the second on the first's.
+# $(1): round, $(2): its base stage, $(3): its session stem, $(4): its result
+define top_fix_round
+$(TOP)/fix$(1).stamp: $(TOP)/$(2).odb FORCE
+	@$$(STAMP) $$@ --files $(if $(filter 1,$(1)),$(TOP)/eco.stamp,$(TOP)/fix1.stamp) $$(TOP_LATE) \
+		$$(TOP_ECO_VIEWS) flow/common/eco.tcl flow/tsu/eco_fix.tcl flow/common/spef_filter.py \
+		--text "$$(DONT_USE) | $$(TOP_ROUTE_CORES) | $(1)"
 
-$(TOP)/9_7_fix_slew.odb: $(TOP)/fix.stamp
-	$(call top_stage,9_7_fix_slew,flow/tsu/eco_fix.tcl)
+$(TOP)/$(3)_slew.odb: $(TOP)/fix$(1).stamp
+$(TOP)/$(3)_hold_func.odb: $(TOP)/$(3)_slew.odb
+$(TOP)/$(3)_hold_capture.odb: $(TOP)/$(3)_hold_func.odb
+$(TOP)/$(3)_hold_shift.odb: $(TOP)/$(3)_hold_capture.odb
+$(TOP)/$(4).odb: $(TOP)/$(3)_hold_shift.odb
 
-$(TOP)/9_7_fix_slew.odb: private TOP_ENV += TOP_FIX_SESSION=slew
+$(TOP)/$(3)_slew.odb $(TOP)/$(3)_hold_func.odb $(TOP)/$(3)_hold_capture.odb $(TOP)/$(3)_hold_shift.odb:
+	$$(call top_stage,$$(basename $$(notdir $$@)),flow/tsu/eco_fix.tcl)
 
-$(TOP)/9_7_fix_hold_func.odb: $(TOP)/9_7_fix_slew.odb
-	$(call top_stage,9_7_fix_hold_func,flow/tsu/eco_fix.tcl)
+$(TOP)/$(4).odb:
+	$$(call top_stage,$(3)_route,flow/tsu/eco_fix.tcl)
 
-$(TOP)/9_7_fix_hold_func.odb: private TOP_ENV += TOP_FIX_SESSION=hold_func
+$(TOP)/$(3)_slew.odb: private TOP_ENV += TOP_FIX_SESSION=slew
+$(TOP)/$(3)_hold_func.odb: private TOP_ENV += TOP_FIX_SESSION=hold_func
+$(TOP)/$(3)_hold_capture.odb: private TOP_ENV += TOP_FIX_SESSION=hold_capture
+$(TOP)/$(3)_hold_shift.odb: private TOP_ENV += TOP_FIX_SESSION=hold_shift
+$(TOP)/$(4).odb: private TOP_ENV += TOP_FIX_SESSION=route
+$(foreach stage,$(3)_slew $(3)_hold_func $(3)_hold_capture $(3)_hold_shift $(4),$(TOP)/$(stage).odb): \
+	private TOP_ENV += TOP_FIX_ROUND=$(1) NUM_CORES=$$(TOP_ROUTE_CORES)
+$(foreach stage,$(3)_slew $(3)_hold_func $(3)_hold_capture $(3)_hold_shift $(4),$(TOP)/$(stage).odb): \
+	private TOP_CORES = $$(TOP_ROUTE_CORES)
+endef
 
-$(TOP)/9_7_fix_hold_capture.odb: $(TOP)/9_7_fix_hold_func.odb
-	$(call top_stage,9_7_fix_hold_capture,flow/tsu/eco_fix.tcl)
+$(eval $(call top_fix_round,1,9_eco,9_7_fix,9_fix))
+$(eval $(call top_fix_round,2,9_fix,9_8_fix2,9_fix2))
 
-$(TOP)/9_7_fix_hold_capture.odb: private TOP_ENV += TOP_FIX_SESSION=hold_capture
-
-$(TOP)/9_7_fix_hold_shift.odb: $(TOP)/9_7_fix_hold_capture.odb
-	$(call top_stage,9_7_fix_hold_shift,flow/tsu/eco_fix.tcl)
-
-$(TOP)/9_7_fix_hold_shift.odb: private TOP_ENV += TOP_FIX_SESSION=hold_shift
-
-$(TOP)/9_fix.odb: $(TOP)/9_7_fix_hold_shift.odb
-	$(call top_stage,9_8_fix_route,flow/tsu/eco_fix.tcl)
-
-$(TOP)/9_fix.odb: private TOP_ENV += TOP_FIX_SESSION=route
-
-TOP_FIX := $(TOP)/9_7_fix_slew.odb $(TOP)/9_7_fix_hold_func.odb $(TOP)/9_7_fix_hold_capture.odb \
-	$(TOP)/9_7_fix_hold_shift.odb $(TOP)/9_fix.odb
-$(TOP_FIX): private TOP_CORES = $(TOP_ROUTE_CORES)
-$(TOP_FIX): private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES)
-
-# The finish stage reads the last ECO round's database. TOP_ROUTED=9_eco
-# finishes the ECO without its last round, TOP_ROUTED=7_route the detailed
-# route as it stands.
+# The finish stage reads the first last-round's database (run G).
+# TOP_ROUTED=9_fix2 adds the second round (a trial that has not yet been
+# routed to the end), TOP_ROUTED=9_eco finishes the ECO without either,
+# TOP_ROUTED=7_route the detailed route as it stands.
 TOP_ROUTED ?= 9_fix
 TOP_ROUTED_STAMP := $(if $(filter 7_route,$(TOP_ROUTED)),$(TOP)/detail_route.stamp,$(if \
-	$(filter 9_eco,$(TOP_ROUTED)),$(TOP)/eco.stamp,$(TOP)/fix.stamp))
+	$(filter 9_eco,$(TOP_ROUTED)),$(TOP)/eco.stamp,$(if $(filter 9_fix,$(TOP_ROUTED)),$(TOP)/fix1.stamp,$(TOP)/fix2.stamp)))
 
 $(TOP)/finish.stamp: $(TOP)/$(TOP_ROUTED).odb $(TILE_GDS) FORCE
 	@$(STAMP) $@ --files $(TOP)/route.stamp $(TOP_ROUTED_STAMP) $(TOP_LATE) $(TILE_GDS) flow/tsu/finish.tcl \
@@ -227,5 +228,5 @@ $(TOP_TIMING): private TOP_ENV += TOP_MODE=$(word 1,$(subst _, ,$*)) TOP_CORNER=
 .PHONY: top-cts top-route top-eco top-gds
 top-cts: $(TOP)/6_cts.odb
 top-route: $(TOP)/7_route.odb
-top-eco: $(TOP)/9_fix.odb
+top-eco: $(TOP)/$(TOP_ROUTED).odb
 top-gds: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP_TIMING) $(TOP)/final.png

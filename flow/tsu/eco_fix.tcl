@@ -28,19 +28,30 @@ source [file dirname [info script]]/corners.tcl
 # Where a cell goes beside a pin, spef_filter.py renames the pin in the
 # extraction (--renames). Only the last session routes, and only the nets
 # that the round touched: every other wire stays as routed.
+#
+# A second round (TOP_FIX_ROUND=2) repeats the sessions on the first
+# round's routed and extracted result.
 set session $::env(TOP_FIX_SESSION)
-set sessions {
-  slew         {9_eco 9_7_fix_slew func slow}
-  hold_func    {9_7_fix_slew 9_7_fix_hold_func func fast}
-  hold_capture {9_7_fix_hold_func 9_7_fix_hold_capture capture fast}
-  hold_shift   {9_7_fix_hold_capture 9_7_fix_hold_shift shift fast}
-  route        {9_7_fix_hold_shift 9_fix func {slow fast}}
+set round [expr { [info exists ::env(TOP_FIX_ROUND)] ? $::env(TOP_FIX_ROUND) : 1 }]
+set rounds {
+  1 {9_eco 9_7_fix 9_fix}
+  2 {9_fix 9_8_fix2 9_fix2}
 }
+if { ![dict exists $rounds $round] } {
+  error "TOP_FIX_ROUND is $round, not one of [dict keys $rounds]"
+}
+lassign [dict get $rounds $round] base stem result
+set sessions [subst {
+  slew         {$base ${stem}_slew func slow}
+  hold_func    {${stem}_slew ${stem}_hold_func func fast}
+  hold_capture {${stem}_hold_func ${stem}_hold_capture capture fast}
+  hold_shift   {${stem}_hold_capture ${stem}_hold_shift shift fast}
+  route        {${stem}_hold_shift $result func {slow typical fast}}
+}]
 if { ![dict exists $sessions $session] } {
   error "TOP_FIX_SESSION is $session, not one of [dict keys $sessions]"
 }
 lassign [dict get $sessions $session] input output mode corners
-set base 9_eco
 foreach path [list $build_dir/$input.odb $build_dir/$base.spef] {
   if { ![file exists $path] } {
     error "missing $path"
@@ -116,7 +127,14 @@ set block [ord::get_db_block]
 file mkdir $build_dir/reports
 report_mode_slack before $mode $corners
 
-# The route session routes what the edit sessions touched, and extracts
+# The route session routes what the edit sessions touched, and extracts.
+# With nothing touched, the round passes its base on.
+if { $session eq "route" && [llength $touched_names] == 0 } {
+  save_stage $output
+  file copy -force $build_dir/$base.spef $build_dir/$output.spef
+  puts "step: nothing touched in this round, $base passed on as $output"
+  exit
+}
 if { $session eq "route" } {
   set nets {}
   set unnamed 0
@@ -141,7 +159,7 @@ if { $session eq "route" } {
   route_and_extract fix $output $corners
   report_mode_slack after $mode $corners
   report_clock_slew after
-  report_boundary_offsets $corners
+  report_boundary_offsets {slow fast}
   exit
 }
 
@@ -273,9 +291,12 @@ proc slew_misses { target } {
       }
       error "slew report names $name, which is no pin"
     }
-    # A tile pin has no slew limit of its own in the tile's view, and
-    # sign-off checks none there: only cell pins count
-    if { [get_property [get_cells -of_objects $pin] is_macro] } {
+    # A tile input counts: its view has no slew limit, and sign-off checks
+    # none there, but inside the tile the pin's slew reaches cell inputs
+    # whose limit is the kit's. On run G, 666 tile inputs were over 320 ps
+    # at SS, up to 874 ps on ring data from a neighbouring tile. A tile
+    # output drives the net, and is no load.
+    if { [get_property [get_cells -of_objects $pin] is_macro] && [get_property $pin direction] ne "input" } {
       continue
     }
     set net [get_nets -of_objects $pin]
@@ -296,7 +317,7 @@ proc slew_misses { target } {
 proc worst_net_slew { net } {
   set worst 0.0
   foreach pin [get_pins -of_objects $net] {
-    if { ![get_property [get_cells -of_objects $pin] is_macro] } {
+    if { ![get_property [get_cells -of_objects $pin] is_macro] || [get_property $pin direction] eq "input" } {
       set worst [expr { max($worst, [pin_slew $pin]) }]
     }
   }
@@ -305,102 +326,76 @@ proc worst_net_slew { net } {
 
 set edits [dict create]
 set serial 0
+set tag [expr { $round == 1 ? "fix" : "fix$round" }]
+
+# The tiles' outlines, 2 um wider all round, in um
+proc tile_outlines {} {
+  global block
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend boxes [list [expr { [ord::dbu_to_microns [$box xMin]] - 2.0 }] \
+        [expr { [ord::dbu_to_microns [$box yMin]] - 2.0 }] [expr { [ord::dbu_to_microns [$box xMax]] + 2.0 }] \
+        [expr { [ord::dbu_to_microns [$box yMax]] + 2.0 }]]
+    }
+  }
+  return $boxes
+}
+
+proc over_tile { x y boxes } {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A repeater's place: the point nearest halfway along one of the two
+# L-shaped paths from the driver to the loads that lies off the tiles, in
+# a channel or band where the legalizer keeps it. Halfway on the straight
+# line often fell over a tile, and the legalizer then moved the repeater
+# to one end of the wire (run G: u_spill_link_end's fix_repeat_3 went 26 um
+# west, beside its driver, and left 95 um of wire to its load).
+proc repeater_location { dx dy lx ly boxes } {
+  set length [expr { abs($lx - $dx) + abs($ly - $dy) }]
+  set best {}
+  set best_off 1.0
+  foreach corner [list [list $dx $ly] [list $lx $dy]] {
+    lassign $corner cx cy
+    set first [expr { abs($cx - $dx) + abs($cy - $dy) }]
+    foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} {
+      set along [expr { $share * $length }]
+      if { $along <= $first } {
+        set t [expr { $first > 0 ? $along / $first : 0.0 }]
+        set x [expr { $dx + $t * ($cx - $dx) }]
+        set y [expr { $dy + $t * ($cy - $dy) }]
+      } else {
+        set rest [expr { $length - $first }]
+        set t [expr { $rest > 0 ? ($along - $first) / $rest : 0.0 }]
+        set x [expr { $cx + $t * ($lx - $cx) }]
+        set y [expr { $cy + $t * ($ly - $cy) }]
+      }
+      if { ![over_tile $x $y $boxes] } {
+        if { abs($share - 0.5) < $best_off } {
+          set best [list $x $y]
+          set best_off [expr { abs($share - 0.5) }]
+        }
+        break
+      }
+    }
+  }
+  if { $best eq "" } {
+    return [list [expr { ($dx + $lx) / 2 }] [expr { ($dy + $ly) / 2 }]]
+  }
+  return $best
+}
+set tile_boxes [tile_outlines]
 proc count_edit { kind } {
   global edits
   dict incr edits $kind
-}
-
-if { $session eq "slew" } {
-  # Setup slack at SS in func of every register input within 150 ps, for
-  # the hold sessions, which run at FF
-  set file [open $build_dir/$output.setup w]
-  foreach found [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                   -slack_max 150 -sort_by_slack] {
-    puts $file "[get_full_name [$found pin]] [expr { 1e12 * [$found slack] }]"
-  }
-  close $file
-
-  set misses [slew_misses $slew_target]
-  puts "step: [dict size $misses] nets over $slew_target ps at SS"
-  dict for {net_name entry} $misses {
-    lassign $entry net driver loads
-    if { [llength [get_pins -of_objects $net -filter "is_clock==1"]] > 0 } {
-      puts "step: slew: clock net $net_name left to the clock checks"
-      continue
-    }
-    if { $driver eq "" } {
-      puts "step: slew: $net_name has no driver, left as it is"
-      continue
-    }
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    set before [format %.1f [worst_net_slew $net]]
-    # A slow driver output: resize up its family, which keeps the wire
-    if { ![get_property $cell is_macro] && ![string match HB* $master] \
-           && [pin_slew $driver] > 0.8 * $slew_target } {
-      # Up to three sizes larger, so that its own input net stays within
-      # reach of its driver
-      set sizes [family_sizes $master]
-      set at [lsearch $sizes $master]
-      foreach size [lrange $sizes [expr { $at + 1 }] [expr { $at + 3 }]] {
-        replace_cell $cell $size
-        if { [worst_net_slew $net] <= $slew_target } {
-          break
-        }
-      }
-      set now [get_property $cell ref_name]
-      if { $now ne $master } {
-        count_edit resized
-        note_edit [list [db_net_name $net]] {}
-        puts "step: slew: $net_name $before ps, [get_full_name $cell] $master to $now, [format %.1f [worst_net_slew $net]] ps"
-        # Its input net keeps its wire too
-        foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
-          note_edit [list [db_net_name [get_nets -of_objects $pin]]] {}
-        }
-      }
-      if { [worst_net_slew $net] <= $slew_target } {
-        continue
-      }
-    }
-    incr serial
-    if { [get_property $cell is_macro] || [string match HB* $master] } {
-      # A tile output or a hold cell: a buffer beside it drives the net,
-      # whose wire and extraction stay
-      set prefix fix_drive_${serial}_
-      set inst [new_buffer $buffer_cell $net {} [pin_location $driver] $prefix]
-      if { $inst eq "" } {
-        continue
-      }
-      set driver_net [[[$inst findITerm A] getNet] getName]
-      note_edit [list $driver_net [db_net_name $net]] [list $driver_net] \
-        [list [pin_cell_name $driver] [get_property $driver lib_pin_name] [$inst getName] Y [db_net_name $net]]
-      count_edit driver_buffer
-      puts "step: slew: $net_name $before ps, buffer [$inst getName] beside [get_full_name $driver]"
-    } else {
-      # A slow wire: a repeater halfway from the driver to its slow loads
-      if { [llength $loads] == 0 } {
-        set loads [net_loads $net]
-      }
-      lassign [pin_location $driver] dx dy
-      set lx 0.0
-      set ly 0.0
-      foreach pin $loads {
-        lassign [pin_location $pin] x y
-        set lx [expr { $lx + $x / [llength $loads] }]
-        set ly [expr { $ly + $y / [llength $loads] }]
-      }
-      set location [list [expr { ($dx + $lx) / 2 }] [expr { ($dy + $ly) / 2 }]]
-      set prefix fix_repeat_${serial}_
-      set inst [new_buffer $buffer_cell $net $loads $location $prefix]
-      if { $inst eq "" } {
-        continue
-      }
-      set load_net [[[$inst findITerm Y] getNet] getName]
-      note_edit [list [db_net_name $net] $load_net] [list [db_net_name $net] $load_net]
-      count_edit repeater
-      puts "step: slew: $net_name $before ps, repeater [$inst getName] at [format {%.1f %.1f} {*}$location] for [llength $loads] loads"
-    }
-  }
 }
 
 # Renames whose net is now estimated drop out: its wire is estimated anew
@@ -438,18 +433,111 @@ proc hold_misses { margin } {
   return $misses
 }
 
-proc endpoint_slack { pin } {
-  set worst 1e9
-  foreach found [sta::find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] {
-    set worst [expr { min($worst, 1e12 * [$found slack]) }]
+if { $session eq "slew" } {
+  # Setup slack at SS in func of every register input within 150 ps, for
+  # the hold sessions, which run at FF
+  set file [open $build_dir/$output.setup w]
+  foreach found [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                   -slack_max 150 -sort_by_slack] {
+    puts $file "[get_full_name [$found pin]] [expr { 1e12 * [$found slack] }]"
   }
-  return $worst
+  close $file
+
+  # Two passes: a net that a buffer beside its driver leaves slow at its
+  # far end gets a repeater in the second
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    if { $pass > 1 } {
+      reload_fix_parasitics
+    }
+    set misses [slew_misses $slew_target]
+    puts "step: pass $pass: [dict size $misses] nets over $slew_target ps at SS"
+    dict for {net_name entry} $misses {
+      lassign $entry net driver loads
+      if { [llength [get_pins -of_objects $net -filter "is_clock==1"]] > 0 } {
+        puts "step: slew: clock net $net_name left to the clock checks"
+        continue
+      }
+      if { $driver eq "" } {
+        puts "step: slew: $net_name has no driver, left as it is"
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      set before [format %.1f [worst_net_slew $net]]
+      # A slow driver output: resize up its family, which keeps the wire
+      if { ![get_property $cell is_macro] && ![string match HB* $master] \
+             && [pin_slew $driver] > 0.8 * $slew_target } {
+        # Up to three sizes larger, so that its own input net stays within
+        # reach of its driver
+        set sizes [family_sizes $master]
+        set at [lsearch $sizes $master]
+        foreach size [lrange $sizes [expr { $at + 1 }] [expr { $at + 3 }]] {
+          replace_cell $cell $size
+          if { [worst_net_slew $net] <= $slew_target } {
+            break
+          }
+        }
+        set now [get_property $cell ref_name]
+        if { $now ne $master } {
+          count_edit resized
+          note_edit [list [db_net_name $net]] {}
+          puts "step: slew: $net_name $before ps, [get_full_name $cell] $master to $now, [format %.1f [worst_net_slew $net]] ps"
+          # Its input net keeps its wire too
+          foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+            note_edit [list [db_net_name [get_nets -of_objects $pin]]] {}
+          }
+        }
+        if { [worst_net_slew $net] <= $slew_target } {
+          continue
+        }
+      }
+      incr serial
+      if { [get_property $cell is_macro] || [string match HB* $master] } {
+        # A tile output or a hold cell: a buffer beside it drives the net,
+        # whose wire and extraction stay
+        set prefix ${tag}_drive_${serial}_
+        set inst [new_buffer $buffer_cell $net {} [pin_location $driver] $prefix]
+        if { $inst eq "" } {
+          continue
+        }
+        set driver_net [[[$inst findITerm A] getNet] getName]
+        note_edit [list $driver_net [db_net_name $net]] [list $driver_net] \
+          [list [pin_cell_name $driver] [get_property $driver lib_pin_name] [$inst getName] Y [db_net_name $net]]
+        count_edit driver_buffer
+        puts "step: slew: $net_name $before ps, buffer [$inst getName] beside [get_full_name $driver]"
+      } else {
+        # A slow wire: a repeater halfway from the driver to its slow loads,
+        # on a path around the tiles
+        if { [llength $loads] == 0 } {
+          set loads [net_loads $net]
+        }
+        lassign [pin_location $driver] dx dy
+        set lx 0.0
+        set ly 0.0
+        foreach pin $loads {
+          lassign [pin_location $pin] x y
+          set lx [expr { $lx + $x / [llength $loads] }]
+          set ly [expr { $ly + $y / [llength $loads] }]
+        }
+        set location [repeater_location $dx $dy $lx $ly $tile_boxes]
+        set prefix ${tag}_repeat_${serial}_
+        set inst [new_buffer $buffer_cell $net $loads $location $prefix]
+        if { $inst eq "" } {
+          continue
+        }
+        set load_net [[[$inst findITerm Y] getNet] getName]
+        note_edit [list [db_net_name $net] $load_net] [list [db_net_name $net] $load_net]
+        count_edit repeater
+        puts "step: slew: $net_name $before ps, repeater [$inst getName] at [format {%.1f %.1f} {*}$location] for [llength $loads] loads"
+      }
+    }
+  }
 }
 
 if { [string match hold_* $session] } {
   # Setup slack at SS in func, from the slew session
   set setup [dict create]
-  foreach line [read_lines $build_dir/9_7_fix_slew.setup] {
+  foreach line [read_lines $build_dir/${stem}_slew.setup] {
     dict set setup [lindex $line 0] [lindex $line 1]
   }
   unset_dont_use [get_lib_cells $delay_cells]
@@ -480,7 +568,7 @@ if { [string match hold_* $session] } {
       set net [get_nets -of_objects $pin]
       set net_name [db_net_name $net]
       set estimated [expr { [lsearch -exact $estimated_names $net_name] >= 0 }]
-      set prefix fix_${session}_[incr serial]_
+      set prefix ${tag}_${session}_[incr serial]_
       set inst [new_buffer [lindex $delay_cells 0] "" [list $pin] [pin_location $pin] $prefix]
       if { $inst eq "" } {
         lappend left "$name [format %.1f $slack] ps: no delay cell inserted"

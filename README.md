@@ -9,11 +9,11 @@ request. It is built as eight copies of one hardened tile, `tsu_tile`, under
 a top level, `tsu`, in ASAP7 at 1.0 GHz, with all storage in flip-flops and
 no macros.
 
-<img src="runs/images/tsu_tile_routed.png" width="320" alt="Routed tsu_tile, cells coloured by unit"> <img src="runs/images/tsu_routed_eco2.png" width="480" alt="Routed tsu top after the second ECO round (run F)">
+<img src="runs/images/tsu_tile_routed.png" width="320" alt="Routed tsu_tile, cells coloured by unit"> <img src="runs/images/tsu_routed_fix.png" width="480" alt="Routed tsu top after the last ECO round (run G)">
 
 The routed tile (89.8 x 89.6 um): node input along the south edge, the sort
 network above it, stack, pop and spill logic in the middle and north. The
-routed top of run F (406.8 x 209.0 um): eight tiles in four columns and two
+routed top of run G (406.8 x 209.0 um): eight tiles in four columns and two
 rows, the node retiming along the south edge, requests along the north,
 spill and refill down the east edge and along the middle channel.
 
@@ -29,7 +29,32 @@ is recorded in `runs/`, and each figure below names its run and commit.
   `func` (run record "Tile rebuilt by make"). An earlier rebuild at
   1cc632b reproduced the signed-off tile of a87ce15 to the byte. This tile's
   views are the ones the top uses.
-- **Top: SIGNOFF OPEN, the best top so far, not signed off.** Commits
+- **Top: SIGNOFF OPEN, the best top so far, not signed off.** Commit
+  3632c42, run G (run record "Top ECO, last rounds by explicit edits";
+  `build/tsu_r11`): a last ECO round on run F's routed ECO that edits by
+  explicit commands timed on the extraction (`flow/tsu/eco_fix.tcl`):
+  drivers resized for slew, a buffer beside each slow tile output or hold
+  cell, repeaters on slow wires, delay cells beside hold endpoints, then a
+  route of the 642 touched nets alone, every other wire kept (57 min at 12
+  threads, 0 router markers, no antenna violation). `signoff run
+  --record`: SIGNOFF OPEN, 28 checks passed; setup (+8.3 ps at SS), hold
+  in `func` at every corner, clocks (clock-pin slew 36.6 ps at TT), DRC,
+  LVS, routing, IR drop (1.75% at 41.80 mW) and the netlist checks pass;
+  open (`signoff/pending`): hold -0.6 ps at FF in `shift` and `capture`
+  on one endpoint (`scan_in[60]` into `u_tile6/scan_in[3]`), and 30 slew
+  misses at SS (118 on run F), all long wires slow at their far end. Own
+  checks: flat timing fails on `clk` skew (101.0 ps at SS), column 3's
+  `capture` offset at FF (26.0 ps) and hold (-5.4 ps at FF in `func`,
+  -16.9 ps inside the tiles in the test modes, seen only flat); hold
+  buffers 18.35%. A probe of every tile input found 666 of them over
+  320 ps at SS (up to 874 ps on ring data between tiles): the tile's views
+  carry no slew limit and sign-off checks none there, but inside the tile
+  each input reaches cell inputs with the kit's limit. A second round that
+  counts the tile inputs and places repeaters off the tiles (run H) was
+  started and had not reached its route when these figures were taken.
+  Run G, like run F, is a trial by hand with the command lines that
+  `make top-eco` prints.
+- **Top: run F, the second ECO round.** Commits
   c8c336d to cb2fff1, run F (run record "Top ECO, second round on the
   trial's route"; `build/tsu_r10`): a second ECO round on the pin buffer
   trial's routed ECO, with the clock nets left as routed. The sessions had
@@ -39,17 +64,13 @@ is recorded in `runs/`, and each figure below names its run and commit.
   estimates written into it. The balance set the offsets by resizing
   alone, and they held through the route: 6.0 to 19.1 ps at SS and 9.7 to
   17.5 ps at FF in `func` (flow's final timing). `signoff run --record`
-  on it: SIGNOFF OPEN, 28 checks passed; setup passes in every mode and
-  corner (+9.1 ps), as do the clocks, DRC, LVS, routing, IR drop (41.78 mW)
-  and the netlist checks; open (`signoff/pending`): hold -7.4 ps at FF in
-  `capture` on six request skid inputs, and 118 slew misses at SS on long
-  spill link and wire buffer nets. Own checks: flat timing fails on `clk`
-  skew (103.2 ps at SS) and on hold (-4.0 ps at FF in `func`; -16.7 ps at
-  FF in the test modes inside the tiles, seen only flat); hold buffers
-  18.39%. Run F is a trial: its second round was started by hand on the
-  trial's routed ECO with the command lines that `make top-eco` prints;
-  `make top-gds` from synthesis runs one ECO round, with the splits, and
-  has not been run with this session's ECO.
+  on it: SIGNOFF OPEN, 28 checks passed; open: hold -7.4 ps at FF in
+  `capture` on six request skid inputs, which the ECO's resizer counted as
+  met, and 118 slew misses at SS (run G's record takes both up). Run F
+  was started by hand on the trial's routed ECO with the command lines
+  that `make top-eco` prints; `make top-gds` from synthesis runs one ECO
+  round, with the splits, and then the last round, and has not been run
+  with either.
 - **Top: earlier full sign-offs.** The pin buffer trial gave SIGNOFF
   FAIL with 20 checks passed; the first pass (f720607, run record "Top
   sign-off, first full run") had 21 passed and 8 failed, with 3,999 router
@@ -69,13 +90,17 @@ is recorded in `runs/`, and each figure below names its run and commit.
   ECO's `func` session on it takes setup at SS from -110.0 to -21.7 ps and
   hold from -100.6 to -28.7 ps at FF before its own route, which was not
   run to the end (run record "Top route, third structure").
-- **Open at the top** (run F, `signoff/pending`): hold -7.4 ps at FF in
-  `capture` on six request skid inputs, which the ECO's resizer counts as
-  met (it estimates from placement each net on which it tries a move and
-  takes it back); 118 slew misses at SS; flat timing's `clk` skew 103.2 ps
-  at SS and hold misses inside the tiles in the test modes (seen only
-  flat); hold buffers 18.39% of the top's cell area (limit under 8%), of
-  which the 3,072 node bus inputs' hold cells alone are about 5.8%.
+- **Open at the top** (run G, `signoff/pending`): hold -0.6 ps at FF in
+  `shift` and `capture` on one scan input of tile 6; 30 slew misses at
+  SS on long wires (the spill link end's wire buffers and the round's own
+  repeaters, which the legalizer moved off their halfway point); flat
+  timing's `clk` skew 101.0 ps at SS, column 3's `capture` offset 26.0 ps
+  at FF, and hold misses inside the tiles in the test modes (seen only
+  flat); hold buffers 18.35% of the top's cell area (limit under 8%), of
+  which the 3,072 node bus inputs' hold cells alone are about 5.8%; 666
+  tile inputs over 320 ps at SS, which no check counts; the top is not
+  rebuilt by one make run from synthesis (run G is the pin buffer trial,
+  then two ECO rounds and the last round, each started by hand).
 - **Top: ECO in sessions, fifth attempt at the offsets, worse than the
   trial.** Commits cf9b7a2 to 983925d (run record "Top ECO in sessions,
   clock wires kept", on the trial's detailed route): the ECO found why the
@@ -137,9 +162,9 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | Tile: synthesis to GDS, timing ECO, LEF and Liberty at three corners | done |
 | Tile: `signoff run` | SIGNOFF PASS |
 | Top: synthesis, floorplan, grid, placement, global route | tile origins on the track grids, no M7 reserve, rail stacks two cuts wide: 0 overflow after the tree and all repairs (8d9f3fa); edge pins moved off the first rail row's stacks (97bd23a, not yet routed) |
-| Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); the ECO in sessions with the clock wires kept (cf9b7a2 to 983925d) routes clean and loses the offsets, its split clock nets having been timed without wires (run record "Top ECO in sessions, clock wires kept"); the sessions read the touched nets' estimates (b8f0770), and a second round on the trial's route with the clock nets as routed routes clean and holds its offsets (run F; run record "Top ECO, second round on the trial's route") |
-| Top: GDS, `signoff run` | run F: SIGNOFF OPEN, 28 checks passed, figures recorded in `runs/signoff.csv`; setup, routing, DRC, LVS, clocks and IR drop pass; hold in `capture` at FF and slew open (`signoff/pending`); not signed off |
-| Own checks (`make own-checks`) | flat timing measures skew per clock and phase and offsets per column, and in `shift` holds scan_en at the scan flops, so every register behind a clock gate is timed (c6bed6f); on run F hold-buffer area (18.39%) and flat timing (clk skew 103.2 ps at SS, hold) fail, the chain summaries traced on its final database equal the committed ones; `make own-checks-bad` passes (every check fails on its bad input, 59cb22c) |
+| Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); the ECO in sessions with the clock wires kept (cf9b7a2 to 983925d) routes clean and loses the offsets, its split clock nets having been timed without wires (run record "Top ECO in sessions, clock wires kept"); the sessions read the touched nets' estimates (b8f0770), and a second round on the trial's route with the clock nets as routed routes clean and holds its offsets (run F; run record "Top ECO, second round on the trial's route"); a last round of explicit edits timed on the extraction, with a route of the touched nets alone, routes clean (run G, 3632c42; run record "Top ECO, last rounds by explicit edits") |
+| Top: GDS, `signoff run` | run G: SIGNOFF OPEN, 28 checks passed, figures recorded in `runs/signoff.csv`; setup, hold in `func`, routing, DRC, LVS, clocks and IR drop pass; hold at FF in `shift` and `capture` (one endpoint, -0.6 ps) and slew (30 pins at SS) open (`signoff/pending`); not signed off |
+| Own checks (`make own-checks`) | flat timing measures skew per clock and phase and offsets per column, and in `shift` holds scan_en at the scan flops, so every register behind a clock gate is timed (c6bed6f); on run G hold-buffer area (18.35%) and flat timing (clk skew 101.0 ps at SS, column 3's capture offset 26.0 ps at FF, hold) fail; the chain summaries traced on run F's final database equal the committed ones (not traced on G, whose round changed no scan connection); `make own-checks-bad` passes (every check fails on its bad input, 59cb22c) |
 | RTL freeze | declared at 24826bd, tile die 89.802 x 89.640 um |
 | IR drop in scan shift | configurations `signoff/tsu_shift_ir.toml` and `signoff/tsu_tile_shift_ir.toml`, on the bench run `shift_power` |
 | Hand-off | `make handoff` builds every view of both levels with a manifest (tried on the first-pass databases); integration notes in `doc/integration.rst` |
@@ -151,7 +176,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | setup at SS, tile | >= 0, 1.0 GHz | +13.6 ps (sign-off) | Tile rebuilt by make, 40189f6 |
 | hold at SS, TT and FF, tile | >= 0 | +7.2 ps at FF (sign-off) | Tile rebuilt by make, 40189f6 |
 | placed setup at SS, top | within 5% of the period | -4.7 ps, one endpoint | Top placement on the fixed RTL (trial E), 863f10f |
-| setup and hold, top | >= 0 in every mode | setup +9.1 ps (every mode and corner); hold met in func and shift, -7.4 ps at FF in capture on 6 endpoints (sign-off); flat: hold -4.0 ps at FF in func, -16.7 ps at FF inside the tiles in shift and capture (own check) | Top ECO, second round (run F), b8f0770 |
+| setup and hold, top | >= 0 in every mode | setup +8.3 ps (every mode and corner); hold met in func at every corner and in shift and capture at SS and TT, -0.6 ps at FF in shift and capture on 1 endpoint (sign-off); flat: hold -5.4 ps at FF in func, -16.9 ps at FF inside the tiles in shift and capture (own check) | Top ECO, last rounds (run G), 3632c42 |
 | throughput | >= 500 nodes per ray per 1,000 cycles | 533.6 (3,735.2 per 1,000 cycles, 7 rays) | bench, 24826bd |
 | node in to request out | <= 8 cycles | 7 | bench, 24826bd |
 | tile cells | about 27,000 | 26,472 at `RAYS` = 7 (synthesis) | `make cell-count`, 96cba80 |
@@ -159,15 +184,15 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | tile utilization | 54% | 54.12% at the floorplan | Tile sign-off after the ECO, a87ce15 |
 | tile outline | square to 1.2:1 | 89.802 x 89.640 um | Tile sign-off after the ECO, a87ce15 |
 | SLVT share | <= 25% per level | tile 0%; top 0% at synthesis | Tile sign-off after the ECO, a87ce15 |
-| hold buffers | < 8% of cell area | tile 4.15% (own check on the rebuilt tile); top 18.39% on run F's final database (own check, 9,865 cells; the flow counts 15.15%), 18.11% on the pin buffer trial | Tile rebuilt by make, 40189f6; Top ECO, second round (run F), b8f0770 |
-| clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top, own flat timing on run F's sign-off netlists: clk 103.2 ps at SS and 77.4 ps at FF, phase 0 94.0 ps at SS in shift and capture, the other phases 47.1 to 88.4 ps | Tile sign-off after the ECO, a87ce15; Top ECO, second round (run F), b8f0770 |
-| boundary offset | tile 0 to 25 ps before the top | run F: 8.2 to 22.6 ps in func and capture at SS and FF (own flat timing), 5.7 to 19.1 ps (flow's final timing); pin buffer trial: 8.1 to 18.9 ps at SS in func after the clock ECO on extracted wires; -22.8 to 25.0 ps at SS in func and -24.5 to 26.1 ps in capture after the ECO's last route rerouted the clock nets (flow's final timing); ECO in sessions: 17.5 to 22.5 ps at SS on its balance, 68.3 to 103.7 ps at SS on the final extraction (flow's final timing) | Top clock tree, pin buffers, 779d6f1; Top ECO in sessions, clock wires kept, adb57af; Top ECO, second round (run F), b8f0770 |
-| clock-pin slew at TT | <= 60 ps | tile 49.8 ps, sign-off clocks check passes; top 36.6 ps, sign-off clocks check passes | Tile rebuilt by make, 40189f6; Top ECO, second round (run F), b8f0770 |
-| static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.69 mW (signoff 1.6d, today's tile runs); top 1.76% (virus, 41.78 mW) on run F, 1.04% in scan shift (39.1 mW) on the first pass | Tile rebuilt by make, 40189f6; Top ECO, second round (run F), b8f0770; Top sign-off, first full run, f720607 |
+| hold buffers | < 8% of cell area | tile 4.15% (own check on the rebuilt tile); top 18.35% on run G's final database (own check, 9,937 hold buffers; the flow counts 15.10%), 18.39% on run F, 18.11% on the pin buffer trial | Tile rebuilt by make, 40189f6; Top ECO, last rounds (run G), 3632c42 |
+| clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top, own flat timing on run G's sign-off netlists: clk 101.0 ps at SS and 78.2 ps at FF, phase 0 95.4 ps at SS in shift and capture, the other phases 47.2 to 80.1 ps (run F: clk 103.2 ps at SS) | Tile sign-off after the ECO, a87ce15; Top ECO, last rounds (run G), 3632c42 |
+| boundary offset | tile 0 to 25 ps before the top | run G: 10.7 to 24.4 ps in func and capture at SS and FF, and 26.0 ps for column 3 in capture at FF (own flat timing), 7.2 to 21.6 ps (flow's final timing); run F: 8.2 to 22.6 ps (own flat timing); pin buffer trial: 8.1 to 18.9 ps at SS in func after the clock ECO on extracted wires; -22.8 to 25.0 ps at SS in func and -24.5 to 26.1 ps in capture after the ECO's last route rerouted the clock nets (flow's final timing); ECO in sessions: 17.5 to 22.5 ps at SS on its balance, 68.3 to 103.7 ps at SS on the final extraction (flow's final timing) | Top clock tree, pin buffers, 779d6f1; Top ECO in sessions, clock wires kept, adb57af; Top ECO, second round (run F), b8f0770 |
+| clock-pin slew at TT | <= 60 ps | tile 49.8 ps, sign-off clocks check passes; top 36.6 ps, sign-off clocks check passes | Tile rebuilt by make, 40189f6; Top ECO, last rounds (run G), 3632c42 |
+| static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.69 mW (signoff 1.6d, today's tile runs); top 1.75% (virus, 41.80 mW) on run G, 1.04% in scan shift (39.1 mW) on the first pass | Tile rebuilt by make, 40189f6; Top ECO, last rounds (run G), 3632c42; Top sign-off, first full run, f720607 |
 | scan chains | <= 800 flops, 5% balance in a tile | tile 8 of 735 or 736, top 9 of 789 or 790 | Tile placement at seven rays; Top placement on the fixed RTL, 863f10f |
 | top outline and channels | bands and channels <= 10 um, die <= 85,640 um2 | 406.782 x 208.980 um (85,009 um2), widest band 9.984 um | Top floorplan on the track grids, 2cf08b2 |
 | top global route | no overflow | 0 after the tree and all repairs | Top rebuild by make, 9f2c10e; Top clock tree, third structure, 8d9f3fa |
-| top routing and DRC | clean | 0 router markers, 0 DRC violations, LVS traced clean (sign-off on run F) | Top ECO, second round (run F), b8f0770 |
+| top routing and DRC | clean | 0 router markers, 0 DRC violations, LVS traced clean (sign-off on run G) | Top ECO, last rounds (run G), 3632c42 |
 
 ## Using the repository
 
@@ -184,7 +209,7 @@ Murphi models need the Debian package `rumur`.
 | `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 46 min from synthesis (commit 40189f6), 31 of them in routing |
 | `make top-place`, `make top-grt` | top synthesis, floorplan, grid, placement, global route | 5 min at 8 threads to the placed top (commit 9f2c10e); the placement global route 3.5 min at 4 |
 | `make top-gds` | top clock tree, repair, global and detailed route, ECO, finish, timing by mode and corner, layout picture | at 6 threads on the pin buffer trial (facf393 to 779d6f1): clock tree 15 min, repair and test-mode hold 7 min, global route 10 min, detailed route 123 min for 7 passes, ECO 140 min, finish and final timing 8 min |
-| `make top-eco` | the timing ECO on the routed top: in func a session for slew and clock net splits (none with `TOP_ECO_CLOCK_SPLITS=0`), one for the boundary offsets and one for setup and hold, then one per test mode and corner, then a last func session for slew and hold that routes every edit and keeps untouched clock wires | sessions 12 min at 6 threads and the last session 2 h with its route, beside a second route, in run F (b8f0770) |
+| `make top-eco` | the timing ECO on the routed top: in func a session for slew and clock net splits (none with `TOP_ECO_CLOCK_SPLITS=0`), one for the boundary offsets and one for setup and hold, then one per test mode and corner, then a last func session for slew and hold that routes every edit and keeps untouched clock wires; then the last round (`flow/tsu/eco_fix.tcl`): slew at SS, hold at FF in each mode, by explicit edits timed on the extraction, and a route of the touched nets alone (`TOP_ROUTED=9_fix2` adds a second round) | ECO sessions 12 min at 6 threads and its last session 2 h with its route, beside a second route, in run F (b8f0770); the last round's sessions 1 to 7 min at 8 threads and its route 57 min at 12 threads in run G (3632c42) |
 | `make handoff` | every hand-off view of both levels and their manifest, from the final databases | 5 min at 2 threads |
 | `make model` | the Murphi protocol models | 10 min |
 | `make signoff` | every level to GDS, `signoff run` and the scan-shift IR configuration on each, the chain summaries, then the project's own checks | hours; the tile's `signoff run` took 19.4 min at `-j 6` (1.6d), the top's 27 min on 12 cores on the first pass |
