@@ -157,12 +157,14 @@ $(TOP_ECO): private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES)
 # The last ECO rounds: slew, then hold in each mode at FF, by explicit edits
 # timed on the extraction, and a route of the touched nets alone. The first
 # round works on the ECO's result, the second on the first's.
+# TOP_FIX_TILE_INPUTS=0 leaves the tile inputs out of the slew target.
 # $(1): round, $(2): its base stage, $(3): its session stem, $(4): its result
+TOP_FIX_TILE_INPUTS ?= 1
 define top_fix_round
 $(TOP)/fix$(1).stamp: $(TOP)/$(2).odb FORCE
 	@$$(STAMP) $$@ --files $(if $(filter 1,$(1)),$(TOP)/eco.stamp,$(TOP)/fix1.stamp) $$(TOP_LATE) \
 		$$(TOP_ECO_VIEWS) flow/common/eco.tcl flow/tsu/eco_fix.tcl flow/common/spef_filter.py \
-		--text "$$(DONT_USE) | $$(TOP_ROUTE_CORES) | $(1)"
+		--text "$$(DONT_USE) | $$(TOP_ROUTE_CORES) | $(1) | $$(TOP_FIX_TILE_INPUTS)"
 
 $(TOP)/$(3)_slew.odb: $(TOP)/fix$(1).stamp
 $(TOP)/$(3)_hold_func.odb: $(TOP)/$(3)_slew.odb
@@ -182,7 +184,7 @@ $(TOP)/$(3)_hold_capture.odb: private TOP_ENV += TOP_FIX_SESSION=hold_capture
 $(TOP)/$(3)_hold_shift.odb: private TOP_ENV += TOP_FIX_SESSION=hold_shift
 $(TOP)/$(4).odb: private TOP_ENV += TOP_FIX_SESSION=route
 $(foreach stage,$(3)_slew $(3)_hold_func $(3)_hold_capture $(3)_hold_shift $(4),$(TOP)/$(stage).odb): \
-	private TOP_ENV += TOP_FIX_ROUND=$(1) NUM_CORES=$$(TOP_ROUTE_CORES)
+	private TOP_ENV += TOP_FIX_ROUND=$(1) TOP_FIX_TILE_INPUTS=$$(TOP_FIX_TILE_INPUTS) NUM_CORES=$$(TOP_ROUTE_CORES)
 $(foreach stage,$(3)_slew $(3)_hold_func $(3)_hold_capture $(3)_hold_shift $(4),$(TOP)/$(stage).odb): \
 	private TOP_CORES = $$(TOP_ROUTE_CORES)
 endef

@@ -58,6 +58,14 @@ foreach path [list $build_dir/$input.odb $build_dir/$base.spef] {
   }
 }
 
+# Tile inputs count for slew unless TOP_FIX_TILE_INPUTS=0. Counted, they
+# took run H's round to about 2,000 touched nets, and its incremental
+# global route had not ended after 40 minutes.
+set tile_inputs [expr { [info exists ::env(TOP_FIX_TILE_INPUTS)] ? $::env(TOP_FIX_TILE_INPUTS) : 1 }]
+if { $tile_inputs ni {0 1} } {
+  error "TOP_FIX_TILE_INPUTS is $tile_inputs, not 0 or 1"
+}
+
 # Targets: slew 40 ps inside the 320 ps limit at SS, hold 5 ps over zero
 set slew_target 280.0
 set hold_margin 5.0
@@ -296,7 +304,8 @@ proc slew_misses { target } {
     # whose limit is the kit's. On run G, 666 tile inputs were over 320 ps
     # at SS, up to 874 ps on ring data from a neighbouring tile. A tile
     # output drives the net, and is no load.
-    if { [get_property [get_cells -of_objects $pin] is_macro] && [get_property $pin direction] ne "input" } {
+    if { [get_property [get_cells -of_objects $pin] is_macro] \
+           && ([get_property $pin direction] ne "input" || !$::tile_inputs) } {
       continue
     }
     set net [get_nets -of_objects $pin]
@@ -317,7 +326,8 @@ proc slew_misses { target } {
 proc worst_net_slew { net } {
   set worst 0.0
   foreach pin [get_pins -of_objects $net] {
-    if { ![get_property [get_cells -of_objects $pin] is_macro] || [get_property $pin direction] eq "input" } {
+    if { ![get_property [get_cells -of_objects $pin] is_macro] \
+           || ([get_property $pin direction] eq "input" && $::tile_inputs) } {
       set worst [expr { max($worst, [pin_slew $pin]) }]
     }
   }
