@@ -41,6 +41,7 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top ECO, second round`_               top     sign-off    +9.1      --        -7.4 FF    0         0      5,499
 `Top ECO, last rounds`_                top     route       +22.9     0.0       -32.2      0         0      5,515
 `Top ECO, last rounds`_                top     sign-off    +8.3      --        -0.6 FF    0         0      5,515
+`Top ECO, last rounds`_                top     route       +19.0     0.0       -32.5      0         0      5,523
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst

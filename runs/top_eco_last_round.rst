@@ -46,11 +46,12 @@ Runs
    :widths: 8, 16, 14, 62
 
    "G", "build/tsu_r11", "3632c42", "round 1 on run F's ``9_eco.odb`` and ``9_eco.spef`` (``build/tsu_r10``), repeaters halfway on the straight line between driver and loads, tile inputs not counted; finish, final timing and sign-off in ``build/tsu_r11``"
-   "H", "build/tsu_r11 (round 2), build/tsu_r12 (finish)", "this record's commit", "round 2 on G's ``9_fix``, repeaters halfway along an L-shaped path off the tiles, tile inputs counted, two passes in the slew session"
+   "H, tile inputs", "build/tsu_r11", "3109a98", "round 2 on G's ``9_fix``, repeaters halfway along an L-shaped path off the tiles, tile inputs counted, two passes in the slew session; stopped in its slew session's incremental global route"
+   "H", "build/tsu_r11 (round 2), build/tsu_r12 (finish)", "20a4cd6", "as H, tile inputs, with ``TOP_FIX_TILE_INPUTS=0``; finish, final timing and sign-off in ``build/tsu_r12``"
 
 Both ran by hand with the command lines that ``make -n top-eco`` prints
 (``TOP_FIX_ROUND`` and ``TOP_FIX_SESSION`` as there), at 8 threads for the
-edit sessions and 12 (G) or 14 (H) for the route. They are trials on run
+edit sessions and 12 (G) or 14 (H) for the route, H's niced beside other work. They are trials on run
 F's database, which is itself a trial (see its record), not a make build
 from synthesis.
 
@@ -151,6 +152,77 @@ a lockup latch that drove slow nets, and their clock nets were routed
 again with the rest of the touched nets; which of these moved the
 arrivals is not traced.
 
+Chain summaries (``make own-chain-summaries`` on G's final database, 17
+min beside a route): equal to the committed ones in every phase (73
+chains, 64 lockup latches).
+
 Hold-buffer area (``make own-hold-buffers-top`` on G's final database):
 FAIL, 18.35% of the cell area (9,937 hold buffers, 9,865 of them HB4), limit
 8%.
+
+Run H, round 2
+--------------
+
+With the tile inputs counted (H, tile inputs), the slew session found
+858 nets over 280 ps at SS, resized 367 drivers and added 73 buffers and
+688 repeaters in two passes, and left 1 net over on its own timing; the
+legalizer moved the repeaters 13,381 µm in all (52.4 µm at most). The
+incremental global route of the round's nets (about 2,000 touched) had
+not ended after 40 minutes, and the run was stopped, since its route and
+sign-off could no longer end in the time at hand. The 666 tile inputs
+over 320 ps stay open.
+
+Run H left the tile inputs out (``TOP_FIX_TILE_INPUTS=0``):
+
+.. csv-table::
+   :header: "session", "time", "figure"
+   :widths: 18, 10, 72
+
+   "``slew``", "92 s", "55 nets over 280 ps at SS in the first pass (G's 30 cell pins over 320 ps among them), 0 in the second; 12 drivers resized, 5 buffers, 38 repeaters (moved 1,128 µm in all by the legalizer, 52.4 µm at most); setup +8.3 ps at SS before and after"
+   "``hold_func``", "92 s", "hold +4.5 ps at FF before, 6 delay cells, +5.3 ps after"
+   "``hold_capture``", "91 s", "hold -1.6 ps at FF before, 14 delay cells, +5.3 ps after"
+   "``hold_shift``", "66 s", "hold +5.3 ps at FF, no cell"
+   "``route``", "54 min", "158 nets rerouted, every other wire kept; router violations 43, 19 and 0 over its last passes; no antenna violation, every net routed; setup +9.5 ps at SS, hold +10.9 ps at SS and +4.3 ps at FF in ``func``; offsets 6.3 to 20.3 ps"
+
+Flow's final timing of run H (finish stage 120 s):
+
+.. csv-table::
+   :header: "mode, corner", "setup (ps)", "hold (ps)", "slew misses"
+   :widths: 20, 20, 40, 20
+
+   "func, SS", "+19.0", "-32.5 (``scan_en`` into SE pins, held by case analysis in sign-off)", "1"
+   "func, FF", "+199.6", "+2.6", "0"
+   "shift, SS", "+147.5", "+19.6", "1"
+   "shift, FF", "+485.3", "+4.7", "0"
+   "capture, SS", "+146.0", "+10.9", "1"
+   "capture, FF", "+482.7", "+4.1", "0"
+
+The one slew miss is the input of a delay cell that the ``capture``
+session put beside ``u_tile6/scan_in[3]`` (``fix2_hold_capture_1``,
+330.4 ps at SS): the net already reached the tile pin that slowly, which
+the slew session, with the tile inputs left out, did not count; the
+delay cell's input counts. ``func`` offsets 6.3 to 20.3 ps at SS and 7.3
+to 20.8 ps at FF in ``capture``; ``clk`` skew 96.9 ps at SS. Top cells
+36,271, 5,522.6 µm² (flow's count).
+
+Own checks on run H (``build/own_h``), as on G: flat timing fails on
+``clk`` skew at SS (102.0 ps), column 3's ``capture`` offset at FF
+(25.0 ps, over the limit in its last digits) and hold (-5.4 ps at FF in
+``func``; -10.0 ps at SS and -16.9 ps at FF inside the tiles in ``shift``
+and ``capture``); the other offsets are 9.8 to 23.8 ps and phase 0's skew
+97.9 ps at SS. Hold-buffer area: FAIL, 18.35% (9,957 hold buffers).
+
+Sign-off of run H
+-----------------
+
+A first ``signoff run signoff/tsu.toml`` on run H (without ``--record``)
+was stopped by hand before its end. Of the checks that had reported,
+``slack`` failed only on the pending hold row, which no longer matched a
+miss (hold met in every mode and corner), and ``electrical`` on the one
+slew pin at SS named above; the rest that had reported passed. The hold
+row was taken out of ``signoff/pending`` and the run was started again
+with ``--record``. The machine was shut down during that run, and
+``build/``, with run H's databases and both sign-off folders, was lost.
+Run H therefore has no recorded sign-off and no row of its own in
+``runs/signoff.csv``; the figures above are the flow's and the own
+checks', read before the loss.

@@ -9,11 +9,11 @@ request. It is built as eight copies of one hardened tile, `tsu_tile`, under
 a top level, `tsu`, in ASAP7 at 1.0 GHz, with all storage in flip-flops and
 no macros.
 
-<img src="runs/images/tsu_tile_routed.png" width="320" alt="Routed tsu_tile, cells coloured by unit"> <img src="runs/images/tsu_routed_fix.png" width="480" alt="Routed tsu top after the last ECO round (run G)">
+<img src="runs/images/tsu_tile_routed.png" width="320" alt="Routed tsu_tile, cells coloured by unit"> <img src="runs/images/tsu_routed_fix.png" width="480" alt="Routed tsu top after the last ECO rounds (run H)">
 
 The routed tile (89.8 x 89.6 um): node input along the south edge, the sort
 network above it, stack, pop and spill logic in the middle and north. The
-routed top of run G (406.8 x 209.0 um): eight tiles in four columns and two
+routed top of run H (406.8 x 209.0 um): eight tiles in four columns and two
 rows, the node retiming along the south edge, requests along the north,
 spill and refill down the east edge and along the middle channel.
 
@@ -29,7 +29,31 @@ is recorded in `runs/`, and each figure below names its run and commit.
   `func` (run record "Tile rebuilt by make"). An earlier rebuild at
   1cc632b reproduced the signed-off tile of a87ce15 to the byte. This tile's
   views are the ones the top uses.
-- **Top: SIGNOFF OPEN, the best top so far, not signed off.** Commit
+- **Top: run H, the best top so far, not signed off; its sign-off was
+  not recorded.** Commit 20a4cd6, run H (run record "Top ECO, last rounds
+  by explicit edits"): a second last round on run G, with repeaters placed
+  halfway along a path around the tiles and the tile inputs left out of
+  the slew target (`TOP_FIX_TILE_INPUTS=0`); 158 nets routed again (54 min
+  at 14 threads, 0 router markers, no antenna violation). Flow's final
+  timing: setup +19.0 ps at SS, hold at FF +2.6 ps in `func`, +4.7 in
+  `shift`, +4.1 in `capture`, one slew miss at SS (330.4 ps, the input of
+  a delay cell that the round put beside `u_tile6/scan_in[3]` on a net
+  that already reached the tile pin that slowly). A first `signoff run`
+  on it was stopped by hand before its end; of the checks that had
+  reported, `slack` failed only on the pending hold row, which no longer
+  matched a miss, and `electrical` on that one slew pin. The second run,
+  with `--record`, was cut off when the machine was shut down, and
+  `build/` with run H's databases was lost, so run H has no recorded
+  sign-off and its figures stand only in its run record. Own checks on
+  it: flat timing fails on `clk` skew (102.0 ps at SS), column 3's
+  `capture` offset at FF (25.0 ps) and hold (-5.4 ps at FF in `func`,
+  -16.9 ps inside the tiles in the test modes, seen only flat); hold
+  buffers 18.35%. With the tile inputs counted, the round touched about
+  2,000 nets and its incremental global route had not ended after 40
+  minutes, so the 666 tile inputs over 320 ps at SS stay open. Runs G and
+  H, like run F, are trials by hand with the command lines that
+  `make top-eco` prints.
+- **Top: run G, the first last round.** Commit
   3632c42, run G (run record "Top ECO, last rounds by explicit edits";
   `build/tsu_r11`): a last ECO round on run F's routed ECO that edits by
   explicit commands timed on the extraction (`flow/tsu/eco_fix.tcl`):
@@ -50,10 +74,8 @@ is recorded in `runs/`, and each figure below names its run and commit.
   320 ps at SS (up to 874 ps on ring data between tiles): the tile's views
   carry no slew limit and sign-off checks none there, but inside the tile
   each input reaches cell inputs with the kit's limit. A second round that
-  counts the tile inputs and places repeaters off the tiles (run H) was
-  started and had not reached its route when these figures were taken.
-  Run G, like run F, is a trial by hand with the command lines that
-  `make top-eco` prints.
+  counts the tile inputs and places repeaters off the tiles was stopped in
+  its global route (above).
 - **Top: run F, the second ECO round.** Commits
   c8c336d to cb2fff1, run F (run record "Top ECO, second round on the
   trial's route"; `build/tsu_r10`): a second ECO round on the pin buffer
@@ -90,17 +112,15 @@ is recorded in `runs/`, and each figure below names its run and commit.
   ECO's `func` session on it takes setup at SS from -110.0 to -21.7 ps and
   hold from -100.6 to -28.7 ps at FF before its own route, which was not
   run to the end (run record "Top route, third structure").
-- **Open at the top** (run G, `signoff/pending`): hold -0.6 ps at FF in
-  `shift` and `capture` on one scan input of tile 6; 30 slew misses at
-  SS on long wires (the spill link end's wire buffers and the round's own
-  repeaters, which the legalizer moved off their halfway point); flat
-  timing's `clk` skew 101.0 ps at SS, column 3's `capture` offset 26.0 ps
+- **Open at the top** (run H, `signoff/pending`): one slew miss at SS
+  (330.4 ps on a delay cell's input beside a tile scan input); flat
+  timing's `clk` skew 102.0 ps at SS, column 3's `capture` offset 25.0 ps
   at FF, and hold misses inside the tiles in the test modes (seen only
   flat); hold buffers 18.35% of the top's cell area (limit under 8%), of
   which the 3,072 node bus inputs' hold cells alone are about 5.8%; 666
   tile inputs over 320 ps at SS, which no check counts; the top is not
-  rebuilt by one make run from synthesis (run G is the pin buffer trial,
-  then two ECO rounds and the last round, each started by hand).
+  rebuilt by one make run from synthesis (run H is the pin buffer trial,
+  then two ECO rounds and two last rounds, each started by hand).
 - **Top: ECO in sessions, fifth attempt at the offsets, worse than the
   trial.** Commits cf9b7a2 to 983925d (run record "Top ECO in sessions,
   clock wires kept", on the trial's detailed route): the ECO found why the
@@ -164,7 +184,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | Top: synthesis, floorplan, grid, placement, global route | tile origins on the track grids, no M7 reserve, rail stacks two cuts wide: 0 overflow after the tree and all repairs (8d9f3fa); edge pins moved off the first rail row's stacks (97bd23a, not yet routed) |
 | Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); the ECO in sessions with the clock wires kept (cf9b7a2 to 983925d) routes clean and loses the offsets, its split clock nets having been timed without wires (run record "Top ECO in sessions, clock wires kept"); the sessions read the touched nets' estimates (b8f0770), and a second round on the trial's route with the clock nets as routed routes clean and holds its offsets (run F; run record "Top ECO, second round on the trial's route"); a last round of explicit edits timed on the extraction, with a route of the touched nets alone, routes clean (run G, 3632c42; run record "Top ECO, last rounds by explicit edits") |
 | Top: GDS, `signoff run` | run G: SIGNOFF OPEN, 28 checks passed, figures recorded in `runs/signoff.csv`; setup, hold in `func`, routing, DRC, LVS, clocks and IR drop pass; hold at FF in `shift` and `capture` (one endpoint, -0.6 ps) and slew (30 pins at SS) open (`signoff/pending`); not signed off |
-| Own checks (`make own-checks`) | flat timing measures skew per clock and phase and offsets per column, and in `shift` holds scan_en at the scan flops, so every register behind a clock gate is timed (c6bed6f); on run G hold-buffer area (18.35%) and flat timing (clk skew 101.0 ps at SS, column 3's capture offset 26.0 ps at FF, hold) fail; the chain summaries traced on run F's final database equal the committed ones (not traced on G, whose round changed no scan connection); `make own-checks-bad` passes (every check fails on its bad input, 59cb22c) |
+| Own checks (`make own-checks`) | flat timing measures skew per clock and phase and offsets per column, and in `shift` holds scan_en at the scan flops, so every register behind a clock gate is timed (c6bed6f); on run G hold-buffer area (18.35%) and flat timing (clk skew 101.0 ps at SS, column 3's capture offset 26.0 ps at FF, hold) fail; the chain summaries traced on run G's final database equal the committed ones; `make own-checks-bad` passes (every check fails on its bad input, 59cb22c) |
 | RTL freeze | declared at 24826bd, tile die 89.802 x 89.640 um |
 | IR drop in scan shift | configurations `signoff/tsu_shift_ir.toml` and `signoff/tsu_tile_shift_ir.toml`, on the bench run `shift_power` |
 | Hand-off | `make handoff` builds every view of both levels with a manifest (tried on the first-pass databases); integration notes in `doc/integration.rst` |
