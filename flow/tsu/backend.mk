@@ -96,6 +96,12 @@ $(TOP)/7_route.odb: private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES) TOP_ROUTE_DI
 # edit in turn, and the last one routes every edit at once and stops on
 # any marker. TOP_ECO_CLOCK_SPLITS=0 leaves the clock nets as routed.
 TOP_ECO_VIEWS := $(TILE_VIEWS)/tsu_tile_typical.lib
+# The first round on a route splits the clock nets over the slew target;
+# a second round on a routed ECO leaves them as routed
+# (TOP_ECO_CLOCK_SPLITS=0, run F). TOP_ECO_REROUTE=touched keeps the wires
+# of every untouched signal net too.
+TOP_ECO_CLOCK_SPLITS ?= 1
+TOP_ECO_REROUTE ?= signal
 
 $(TOP)/eco.stamp: $(TOP)/7_route.odb FORCE
 	@$(STAMP) $@ --files $(TOP)/detail_route.stamp $(TOP_LATE) $(TOP_ECO_VIEWS) flow/common/eco.tcl \
@@ -152,14 +158,17 @@ TOP_ECO := $(TOP)/7_route.spef $(TOP)/9_0_eco_split.odb $(TOP)/9_0_eco_clock.odb
 	$(TOP)/9_3_eco_shift_slow.odb $(TOP)/9_4_eco_capture_fast.odb \
 	$(TOP)/9_5_eco_capture_slow.odb $(TOP)/9_eco.odb
 $(TOP_ECO): private TOP_CORES = $(TOP_ROUTE_CORES)
-$(TOP_ECO): private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES)
+$(TOP_ECO): private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES) TOP_ECO_CLOCK_SPLITS=$(TOP_ECO_CLOCK_SPLITS) \
+	TOP_ECO_REROUTE=$(TOP_ECO_REROUTE)
 
 # The last ECO rounds: slew, then hold in each mode at FF, by explicit edits
 # timed on the extraction, and a route of the touched nets alone. The first
 # round works on the ECO's result, the second on the first's.
-# TOP_FIX_TILE_INPUTS=0 leaves the tile inputs out of the slew target.
+# TOP_FIX_TILE_INPUTS=1 counts the tile inputs in the slew target: on run
+# G's route that took the second round to about 2,000 touched nets, whose
+# incremental global route had not ended after 40 minutes.
 # $(1): round, $(2): its base stage, $(3): its session stem, $(4): its result
-TOP_FIX_TILE_INPUTS ?= 1
+TOP_FIX_TILE_INPUTS ?= 0
 define top_fix_round
 $(TOP)/fix$(1).stamp: $(TOP)/$(2).odb FORCE
 	@$$(STAMP) $$@ --files $(if $(filter 1,$(1)),$(TOP)/eco.stamp,$(TOP)/fix1.stamp) $$(TOP_LATE) \
@@ -192,11 +201,11 @@ endef
 $(eval $(call top_fix_round,1,9_eco,9_7_fix,9_fix))
 $(eval $(call top_fix_round,2,9_fix,9_8_fix2,9_fix2))
 
-# The finish stage reads the first last-round's database (run G).
-# TOP_ROUTED=9_fix2 adds the second round (a trial that has not yet been
-# routed to the end), TOP_ROUTED=9_eco finishes the ECO without either,
-# TOP_ROUTED=7_route the detailed route as it stands.
-TOP_ROUTED ?= 9_fix
+# The finish stage reads the second last round's database (run H's
+# recipe). TOP_ROUTED=9_fix finishes after the first round (run G),
+# TOP_ROUTED=9_eco the ECO without either, TOP_ROUTED=7_route the detailed
+# route as it stands.
+TOP_ROUTED ?= 9_fix2
 TOP_ROUTED_STAMP := $(if $(filter 7_route,$(TOP_ROUTED)),$(TOP)/detail_route.stamp,$(if \
 	$(filter 9_eco,$(TOP_ROUTED)),$(TOP)/eco.stamp,$(if $(filter 9_fix,$(TOP_ROUTED)),$(TOP)/fix1.stamp,$(TOP)/fix2.stamp)))
 

@@ -544,11 +544,71 @@ if { $session eq "slew" } {
   }
 }
 
+# A net whose far end reached a tile input slowly at SS, where a delay cell
+# is to go beside that pin: its driver is resized two sizes up its family,
+# or, a tile output or a hold cell, gets a buffer beside it, as in the slew
+# session. The hold sessions run at FF alone, so the SS slew that results
+# is read at the next round's slew session and at sign-off.
+proc strengthen_driver { net pin_name slew } {
+  global buffer_cell tag serial
+  set driver [net_driver $net]
+  if { $driver eq "" } {
+    puts "step: hold: $pin_name $slew ps at SS, its net has no driver"
+    return
+  }
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  set net_name [db_net_name $net]
+  if { ![get_property $cell is_macro] && ![string match HB* $master] } {
+    set sizes [family_sizes $master]
+    set at [lsearch $sizes $master]
+    if { $at < 0 } {
+      puts "step: hold: $pin_name $slew ps at SS, [get_full_name $cell] $master has no family to resize in"
+      return
+    }
+    set size [lindex $sizes [expr { min($at + 2, [llength $sizes] - 1) }]]
+    if { $size eq $master } {
+      puts "step: hold: $pin_name $slew ps at SS, [get_full_name $cell] $master is its family's largest"
+      return
+    }
+    replace_cell $cell $size
+    count_edit resized
+    note_edit [list $net_name] {}
+    foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+      note_edit [list [db_net_name [get_nets -of_objects $input]]] {}
+    }
+    puts "step: hold: $pin_name $slew ps at SS, [get_full_name $cell] $master to $size"
+    return
+  }
+  set prefix ${tag}_drive_[incr serial]_
+  set inst [new_buffer $buffer_cell $net {} [pin_location $driver] $prefix]
+  if { $inst eq "" } {
+    return
+  }
+  set driver_net [[[$inst findITerm A] getNet] getName]
+  note_edit [list $driver_net $net_name] [list $driver_net] \
+    [list [pin_cell_name $driver] [get_property $driver lib_pin_name] [$inst getName] Y $net_name]
+  count_edit driver_buffer
+  puts "step: hold: $pin_name $slew ps at SS, buffer [$inst getName] beside [get_full_name $driver]"
+}
+
 if { [string match hold_* $session] } {
   # Setup slack at SS in func, from the slew session
   set setup [dict create]
   foreach line [read_lines $build_dir/${stem}_slew.setup] {
     dict set setup [lindex $line 0] [lindex $line 1]
+  }
+  # Tile inputs over the slew target at SS, from the slew session
+  set slow_tile_inputs [dict create]
+  set path $build_dir/${stem}_slew.slow_tile_inputs
+  if { ![file exists $path] } {
+    error "missing $path"
+  }
+  foreach line [read_lines $path] {
+    if { ![regexp {^(\S+) ([0-9.]+)$} $line -> name slew] } {
+      error "unread line in $path: $line"
+    }
+    dict set slow_tile_inputs $name $slew
   }
   unset_dont_use [get_lib_cells $delay_cells]
   set delay_for [dict create]
@@ -577,6 +637,9 @@ if { [string match hold_* $session] } {
       }
       set net [get_nets -of_objects $pin]
       set net_name [db_net_name $net]
+      if { [dict exists $slow_tile_inputs $name] } {
+        strengthen_driver $net $name [dict get $slow_tile_inputs $name]
+      }
       set estimated [expr { [lsearch -exact $estimated_names $net_name] >= 0 }]
       set prefix ${tag}_${session}_[incr serial]_
       set inst [new_buffer [lindex $delay_cells 0] "" [list $pin] [pin_location $pin] $prefix]
@@ -647,6 +710,23 @@ if { $session eq "slew" } {
   dict for {net_name entry} $misses {
     puts "step: slew left: $net_name [format %.1f [worst_net_slew [lindex $entry 0]]] ps"
   }
+  # The tile inputs over the target at SS, counted or not, for the hold
+  # sessions: a delay cell beside such a pin takes its slow slew on its own
+  # input, which the kit limits (run H: fix2_hold_capture_1 beside
+  # u_tile6/scan_in[3], 330.4 ps at SS)
+  set counted $tile_inputs
+  set tile_inputs 1
+  set slow_pins {}
+  dict for {net_name entry} [slew_misses $slew_target] {
+    foreach pin [lindex $entry 2] {
+      if { [get_property [get_cells -of_objects $pin] is_macro] } {
+        lappend slow_pins "[get_full_name $pin] [format %.1f [pin_slew $pin]]"
+      }
+    }
+  }
+  set tile_inputs $counted
+  write_lines $build_dir/$output.slow_tile_inputs $slow_pins
+  puts "step: [llength $slow_pins] tile inputs over $slew_target ps at SS, listed for the hold sessions"
 }
 destroy_wires $touched
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_fix_$session.rpt
