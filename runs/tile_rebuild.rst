@@ -91,3 +91,28 @@ own-hold-buffers-tile own-utilization own-scan-shift-tile``)::
 The scan shift simulation shifted through all 8 chains and checked every
 register against the chain map, then captured and shifted out 23,568 bits,
 with no error. It models logic only, with no cell delays.
+
+Third rebuild, on a new machine
+-------------------------------
+
+Commit 7f5ff94. The machine was replaced and ``build/`` began empty, so
+``make tile-gds tile-views NUM_CORES=6`` ran every stage from synthesis
+(43 minutes, 19 of them in routing). No input of the tile had changed
+since 40189f6. The flow's final timing repeats that build's figures
+(``func`` setup +13.6 ps at SS, hold +5.4 ps at FF), and the three views
+give the same insertion (``clk`` 250.1 ps at SS and 150.1 ps at FF, as
+the top's tree stage reads them).
+
+``signoff run signoff/tsu_tile.toml -j 6 --record`` (16.4 min)::
+
+   PASS  slack        45 of 45 items passed, 408 s
+   PASS  ir           2 of 2 items passed, 729 s
+   PASS  clocks       18 of 18 items passed, 972 s
+   SIGNOFF PASS tsu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its 18 recorded figures equal those in ``runs/signoff.csv`` (setup
++13.6 ps, hold +7.2 ps, IR drop 0.22% at 3.740 mW), which ``--record``
+left unchanged. The scan shift configuration (``signoff run
+signoff/tsu_tile_shift_ir.toml --only bench,power,ir``, 7.6 min) passes
+with 0.20% at 6.69 mW, as before. The old build's files were lost with
+the machine, so this rebuild was compared by figures, not byte by byte.
