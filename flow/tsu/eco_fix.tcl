@@ -22,6 +22,8 @@ source [file dirname [info script]]/corners.tcl
 # - a net whose wire alone is too slow (a fast driver, a slow far end)
 #   gets a repeater halfway to its slow loads, and both halves are
 #   estimated from placement;
+# - a path short of setup at SS gets its cells resized up their family, a
+#   size at a time, which keeps the wires as for a slow driver;
 # - a hold endpoint short of its margin gets a delay cell beside its pin,
 #   and the net that reached the pin keeps its extraction, ending at the
 #   delay cell's input.
@@ -66,9 +68,12 @@ if { $tile_inputs ni {0 1} } {
   error "TOP_FIX_TILE_INPUTS is $tile_inputs, not 0 or 1"
 }
 
-# Targets: slew 40 ps inside the 320 ps limit at SS, hold 5 ps over zero
+# Targets: slew 40 ps inside the 320 ps limit at SS, hold 5 ps over zero.
+# Setup at SS is held 15 ps over zero, since sign-off read run G's setup
+# 14.6 ps below the flow's final timing.
 set slew_target 280.0
 set hold_margin 5.0
+set setup_target 15.0
 # Setup slack that a delay cell must leave at SS in func, and the ratio of
 # a delay cell's SS delay to its FF delay
 set setup_keep 15.0
@@ -443,16 +448,96 @@ proc hold_misses { margin } {
   return $misses
 }
 
-if { $session eq "slew" } {
-  # Setup slack at SS in func of every register input within 150 ps, for
-  # the hold sessions, which run at FF
-  set file [open $build_dir/$output.setup w]
-  foreach found [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                   -slack_max 150 -sort_by_slack] {
-    puts $file "[get_full_name [$found pin]] [expr { 1e12 * [$found slack] }]"
+# Cells that setup sizing may resize: logic and buffers, not registers,
+# clock gates, delay cells or tiles
+proc sizable_cell { cell } {
+  if { [get_property $cell is_macro] } {
+    return 0
   }
-  close $file
+  return [expr { ![regexp {^(SDF|DFF|DHL|DLL|ICG|HB)} [get_property $cell ref_name]] }]
+}
 
+proc endpoint_slack { pin } {
+  set found [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $found] == 0 } {
+    error "no setup path ends at [get_full_name $pin]"
+  }
+  return [expr { 1e12 * [[lindex $found 0] slack] }]
+}
+
+# The cells that drive the worst path into an endpoint, from its launch
+proc path_cells { pin } {
+  set found [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+  set cells {}
+  foreach path_pin [[[lindex $found 0] path] pins] {
+    if { [get_property $path_pin is_clock] } {
+      break
+    }
+    if { [get_property $path_pin direction] eq "output" } {
+      set cell [get_cells -of_objects $path_pin]
+      if { [sizable_cell $cell] } {
+        lappend cells $cell
+      }
+    }
+  }
+  return $cells
+}
+
+# Resize the cells of each path short of the setup target up their family,
+# one size at a time, keeping at each step the move that betters the
+# endpoint most without lowering the worst slack. Each move is timed on the
+# extraction, whose wires a resized cell keeps.
+proc size_for_setup { target } {
+  set ends {}
+  foreach found [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                   -slack_max $target -sort_by_slack] {
+    lappend ends [$found pin]
+  }
+  puts "step: setup: [llength $ends] endpoints under $target ps at SS"
+  foreach pin $ends {
+    set name [get_full_name $pin]
+    set start [endpoint_slack $pin]
+    for {set move 1} {$move <= 6} {incr move} {
+      set slack [endpoint_slack $pin]
+      if { $slack >= $target } {
+        break
+      }
+      set worst [expr { 1e12 * [sta::worst_slack_cmd max] }]
+      set best_gain 0.5
+      set best {}
+      foreach cell [path_cells $pin] {
+        set master [get_property $cell ref_name]
+        set sizes [family_sizes $master]
+        set at [lsearch $sizes $master]
+        if { $at < 0 || $at == [llength $sizes] - 1 } {
+          continue
+        }
+        set size [lindex $sizes [expr { $at + 1 }]]
+        replace_cell $cell $size
+        set gain [expr { [endpoint_slack $pin] - $slack }]
+        set now_worst [expr { 1e12 * [sta::worst_slack_cmd max] }]
+        replace_cell $cell $master
+        if { $gain > $best_gain && $now_worst >= $worst - 0.05 } {
+          set best_gain $gain
+          set best [list $cell $master $size]
+        }
+      }
+      if { $best eq "" } {
+        break
+      }
+      lassign $best cell master size
+      replace_cell $cell $size
+      count_edit setup_resized
+      note_edit [list [db_net_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]]] {}
+      foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+        note_edit [list [db_net_name [get_nets -of_objects $input]]] {}
+      }
+    }
+    puts "step: setup: $name [format %.1f $start] ps to [format %.1f [endpoint_slack $pin]] ps"
+  }
+}
+
+if { $session eq "slew" } {
   # Two passes: a net that a buffer beside its driver leaves slow at its
   # far end gets a repeater in the second
   for {set pass 1} {$pass <= 2} {incr pass} {
@@ -542,6 +627,10 @@ if { $session eq "slew" } {
       }
     }
   }
+
+  # Setup at SS, on the slew edits' parasitics
+  reload_fix_parasitics
+  size_for_setup $setup_target
 }
 
 # A net whose far end reached a tile input slowly at SS, where a delay cell
@@ -727,6 +816,15 @@ if { $session eq "slew" } {
   set tile_inputs $counted
   write_lines $build_dir/$output.slow_tile_inputs $slow_pins
   puts "step: [llength $slow_pins] tile inputs over $slew_target ps at SS, listed for the hold sessions"
+
+  # Setup slack at SS in func of every register input within 150 ps, for
+  # the hold sessions, which run at FF
+  set file [open $build_dir/$output.setup w]
+  foreach found [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                   -slack_max 150 -sort_by_slack] {
+    puts $file "[get_full_name [$found pin]] [expr { 1e12 * [$found slack] }]"
+  }
+  close $file
 }
 destroy_wires $touched
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_fix_$session.rpt
