@@ -42,6 +42,9 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top ECO, last rounds`_                top     route       +22.9     0.0       -32.2      0         0      5,515
 `Top ECO, last rounds`_                top     sign-off    +8.3      --        -0.6 FF    0         0      5,515
 `Top ECO, last rounds`_                top     route       +19.0     0.0       -32.5      0         0      5,523
+`Top built by make`_                   top     global rt   -105.2    -6,944    -20.3 FF   0         --     5,223
+`Top built by make`_                   top     route       +8.6      0.0       -26.6      0         0      5,318
+`Top built by make`_                   top     sign-off    +8.6      --        -21.3 FF   0         0      5,318
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst
@@ -69,3 +72,4 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 .. _Top ECO, second round: top_eco_second_round.rst
 .. _Top ECO, last rounds: top_eco_last_round.rst
 .. _Top clock tree, pin buffers: top_clock_pinbuf.rst
+.. _Top built by make: top_make_build.rst

@@ -167,11 +167,12 @@ $(TOP_ECO): private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES) TOP_ECO_CLOCK_SPLITS
 # TOP_FIX_TILE_INPUTS=1 counts the tile inputs in the slew target: on run
 # G's route that took the second round to about 2,000 touched nets, whose
 # incremental global route had not ended after 40 minutes.
-# $(1): round, $(2): its base stage, $(3): its session stem, $(4): its result
+# $(1): round, $(2): its base stage, $(3): its session stem, $(4): its result,
+# $(5): the stamp of the stage before
 TOP_FIX_TILE_INPUTS ?= 0
 define top_fix_round
 $(TOP)/fix$(1).stamp: $(TOP)/$(2).odb FORCE
-	@$$(STAMP) $$@ --files $(if $(filter 1,$(1)),$(TOP)/eco.stamp,$(TOP)/fix1.stamp) $$(TOP_LATE) \
+	@$$(STAMP) $$@ --files $(5) $$(TOP_LATE) \
 		$$(TOP_ECO_VIEWS) flow/common/eco.tcl flow/tsu/eco_fix.tcl flow/common/spef_filter.py \
 		--text "$$(DONT_USE) | $$(TOP_ROUTE_CORES) | $(1) | $$(TOP_FIX_TILE_INPUTS)"
 
@@ -198,16 +199,17 @@ $(foreach stage,$(3)_slew $(3)_hold_func $(3)_hold_capture $(3)_hold_shift $(4),
 	private TOP_CORES = $$(TOP_ROUTE_CORES)
 endef
 
-$(eval $(call top_fix_round,1,9_eco,9_7_fix,9_fix))
-$(eval $(call top_fix_round,2,9_fix,9_8_fix2,9_fix2))
+$(eval $(call top_fix_round,1,9_eco,9_7_fix,9_fix,$(TOP)/eco.stamp))
+$(eval $(call top_fix_round,2,9_fix,9_8_fix2,9_fix2,$(TOP)/fix1.stamp))
+$(eval $(call top_fix_round,3,9_fix2,9_9_fix3,9_fix3,$(TOP)/fix2.stamp))
 
-# The finish stage reads the second last round's database (run H's
-# recipe). TOP_ROUTED=9_fix finishes after the first round (run G),
-# TOP_ROUTED=9_eco the ECO without either, TOP_ROUTED=7_route the detailed
-# route as it stands.
-TOP_ROUTED ?= 9_fix2
+# The finish stage reads the third last round's database. TOP_ROUTED=9_fix2
+# finishes after the second round (run H's recipe), 9_fix after the first
+# (run G's), 9_eco the ECO without any, 7_route the detailed route as it
+# stands.
+TOP_ROUTED ?= 9_fix3
 TOP_ROUTED_STAMP := $(if $(filter 7_route,$(TOP_ROUTED)),$(TOP)/detail_route.stamp,$(if \
-	$(filter 9_eco,$(TOP_ROUTED)),$(TOP)/eco.stamp,$(if $(filter 9_fix,$(TOP_ROUTED)),$(TOP)/fix1.stamp,$(TOP)/fix2.stamp)))
+	$(filter 9_eco,$(TOP_ROUTED)),$(TOP)/eco.stamp,$(TOP)/fix$(patsubst 9_fix%,%,$(patsubst 9_fix,9_fix1,$(TOP_ROUTED))).stamp))
 
 $(TOP)/finish.stamp: $(TOP)/$(TOP_ROUTED).odb $(TILE_GDS) FORCE
 	@$(STAMP) $@ --files $(TOP)/route.stamp $(TOP_ROUTED_STAMP) $(TOP_LATE) $(TILE_GDS) flow/tsu/finish.tcl \

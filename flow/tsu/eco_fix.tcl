@@ -31,13 +31,14 @@ source [file dirname [info script]]/corners.tcl
 # extraction (--renames). Only the last session routes, and only the nets
 # that the round touched: every other wire stays as routed.
 #
-# A second round (TOP_FIX_ROUND=2) repeats the sessions on the first
-# round's routed and extracted result.
+# A second and a third round (TOP_FIX_ROUND=2, 3) repeat the sessions on
+# the round before's routed and extracted result.
 set session $::env(TOP_FIX_SESSION)
 set round [expr { [info exists ::env(TOP_FIX_ROUND)] ? $::env(TOP_FIX_ROUND) : 1 }]
 set rounds {
   1 {9_eco 9_7_fix 9_fix}
   2 {9_fix 9_8_fix2 9_fix2}
+  3 {9_fix2 9_9_fix3 9_fix3}
 }
 if { ![dict exists $rounds $round] } {
   error "TOP_FIX_ROUND is $round, not one of [dict keys $rounds]"
@@ -74,6 +75,13 @@ if { $tile_inputs ni {0 1} } {
 set slew_target 280.0
 set hold_margin 5.0
 set setup_target 15.0
+# A delay cell beside a tile input takes it to 25 ps over zero in the test
+# modes. The net that reached the pin is routed again, from a west edge
+# port or across a band, and the route moved such an endpoint by up to
+# 26 ps (u_tile6/scan_in[4]: +5.1 ps in round 2's capture session,
+# -21.3 ps routed). The scan paths have about 480 ps of setup slack at SS.
+set tile_hold_margin [expr { $mode eq "func" ? $hold_margin : 25.0 }]
+set delay_for [dict create]
 # Setup slack that a delay cell must leave at SS in func, and the ratio of
 # a delay cell's SS delay to its FF delay
 set setup_keep 15.0
@@ -438,12 +446,22 @@ proc reload_fix_parasitics {} {
   read_fix_parasitics
 }
 
-# Hold endpoints short of the margin at this corner: {pin slack_ps}
-proc hold_misses { margin } {
+# Hold endpoints short of the margin at this corner, and those that have a
+# delay cell and are short of their target: {pin slack_ps target_ps}
+proc hold_misses {} {
+  global hold_margin tile_hold_margin delay_for
   set misses {}
   foreach found [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                   -slack_max $margin -sort_by_slack] {
-    lappend misses [list [$found pin] [expr { 1e12 * [$found slack] }]]
+                   -slack_max [expr { max($hold_margin, $tile_hold_margin) }] -sort_by_slack] {
+    set pin [$found pin]
+    set target $hold_margin
+    if { ![get_property $pin is_port] && [get_property [get_cells -of_objects $pin] is_macro] } {
+      set target $tile_hold_margin
+    }
+    set slack [expr { 1e12 * [$found slack] }]
+    if { $slack < $hold_margin || ([dict exists $delay_for [get_full_name $pin]] && $slack < $target) } {
+      lappend misses [list $pin $slack $target]
+    }
   }
   return $misses
 }
@@ -700,23 +718,22 @@ if { [string match hold_* $session] } {
     dict set slow_tile_inputs $name $slew
   }
   unset_dont_use [get_lib_cells $delay_cells]
-  set delay_for [dict create]
   set left {}
   for {set round 1} {$round <= 2} {incr round} {
-    set misses [hold_misses $hold_margin]
-    puts "step: round $round: [llength $misses] endpoints under $hold_margin ps of hold at $corners"
+    set misses [hold_misses]
+    puts "step: round $round: [llength $misses] endpoints under $hold_margin ps of hold at $corners, or under $tile_hold_margin ps at a tile input with a delay cell"
     if { [llength $misses] == 0 } {
       break
     }
     set added 0
     foreach miss $misses {
-      lassign $miss pin slack
+      lassign $miss pin slack target
       set name [get_full_name $pin]
       if { [get_property $pin is_port] } {
         lappend left "$name [format %.1f $slack] ps: output port"
         continue
       }
-      set need [expr { $hold_margin - $slack }]
+      set need [expr { $target - $slack }]
       if { [dict exists $setup $name] } {
         set room [expr { ([dict get $setup $name] - $setup_keep) / $slow_ratio }]
         if { $room < $need } {
@@ -749,7 +766,7 @@ if { [string match hold_* $session] } {
     # wires and their parasitics
     for {set step 1} {$step < [llength $delay_cells]} {incr step} {
       set grown 0
-      foreach miss [hold_misses $hold_margin] {
+      foreach miss [hold_misses] {
         set name [get_full_name [lindex $miss 0]]
         if { ![dict exists $delay_for $name] } {
           continue
@@ -768,7 +785,7 @@ if { [string match hold_* $session] } {
     }
   }
   set_dont_use [get_lib_cells $delay_cells]
-  foreach miss [hold_misses $hold_margin] {
+  foreach miss [hold_misses] {
     lassign $miss pin slack
     lappend left "[get_full_name $pin] [format %.1f $slack] ps"
   }

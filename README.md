@@ -26,9 +26,30 @@ is recorded in `runs/`, and each figure below names its run and commit.
   NUM_CORES=6` rebuilds the tile from committed files, and
   `signoff run signoff/tsu_tile.toml` gives SIGNOFF PASS (27 checks
   passed) on that build at commit 40189f6, with the scan pins cut in
-  `func` (run record "Tile rebuilt by make"). An earlier rebuild at
+  `func` (run record "Tile rebuilt by make"). On a new machine at
+  commit 7f5ff94 the rebuild from synthesis took 43 minutes and its
+  sign-off repeated every recorded figure. An earlier rebuild at
   1cc632b reproduced the signed-off tile of a87ce15 to the byte. This tile's
   views are the ones the top uses.
+- **Top: built by make from synthesis, not signed off.** Commit 8a97567
+  (run record "Top built by make from synthesis"; `build/tsu`): after the
+  machine was replaced, `make top-gds NUM_CORES=6 TOP_CORES=8
+  TOP_ROUTE_CORES=14` took the top from synthesis through the tree,
+  route, one ECO round and two last rounds (run H's recipe) in about
+  4 hours; the stages to global route repeat the pin buffer trial's
+  figures exactly. `signoff run --record`: SIGNOFF FAIL, 27 passed; setup
+  +8.6 ps at SS in every mode, slew within the limit on every pin, DRC,
+  LVS, routing, clocks, power (41.71 mW) and the netlist checks pass;
+  failed: hold -21.3 ps at FF in `shift` and `capture` on
+  `scan_in[61]` into `u_tile6/scan_in[4]` (the route of the round's
+  touched nets moved that endpoint 26 ps), IR drop 2.01% on VSS at a
+  clock split buffer beside column 1's tile (limit 1.9), and the stale
+  pending slew row. A third last round that takes a delay cell beside a
+  tile input to 25 ps over zero in the test modes is being routed. Own
+  checks: hold buffers 15.11% (18.35% on run H); flat timing fails on
+  `clk` skew (114.8 ps at SS) and the boundary offsets of columns 1 and 3
+  (25.4 and 31.5 ps at SS), since this recipe has no second ECO round
+  to set the offsets again on the routed clock nets, as run F had.
 - **Top: run H, the best top so far, not signed off; its sign-off was
   not recorded.** Commit 20a4cd6, run H (run record "Top ECO, last rounds
   by explicit edits"): a second last round on run G, with repeaters placed
@@ -112,15 +133,16 @@ is recorded in `runs/`, and each figure below names its run and commit.
   ECO's `func` session on it takes setup at SS from -110.0 to -21.7 ps and
   hold from -100.6 to -28.7 ps at FF before its own route, which was not
   run to the end (run record "Top route, third structure").
-- **Open at the top** (run H, `signoff/pending`): one slew miss at SS
-  (330.4 ps on a delay cell's input beside a tile scan input); flat
-  timing's `clk` skew 102.0 ps at SS, column 3's `capture` offset 25.0 ps
-  at FF, and hold misses inside the tiles in the test modes (seen only
-  flat); hold buffers 18.35% of the top's cell area (limit under 8%), of
-  which the 3,072 node bus inputs' hold cells alone are about 5.8%; 666
-  tile inputs over 320 ps at SS, which no check counts; the top is not
-  rebuilt by one make run from synthesis (run H is the pin buffer trial,
-  then two ECO rounds and two last rounds, each started by hand).
+- **Open at the top** (make build, `signoff/pending`): hold -21.3 ps at
+  FF in the test modes on two tile scan inputs; IR drop 2.01% on VSS at
+  one clock split buffer; flat timing's `clk` skew 114.8 ps at SS and the
+  offsets of columns 1 and 3 (run H, by hand with a second ECO round:
+  102.0 ps and 25.0 ps), and hold misses inside the tiles in the test
+  modes (seen only flat); hold buffers 15.11% of the top's cell area
+  (limit under 8%), of which the 3,072 node bus inputs' hold cells alone
+  are about 5.8%; tile inputs over 320 ps at SS, which no check counts
+  (666 on run G). The make run was started by hand in steps, with two
+  code changes on the way (run record).
 - **Top: ECO in sessions, fifth attempt at the offsets, worse than the
   trial.** Commits cf9b7a2 to 983925d (run record "Top ECO in sessions,
   clock wires kept", on the trial's detailed route): the ECO found why the
@@ -183,8 +205,8 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | Tile: `signoff run` | SIGNOFF PASS |
 | Top: synthesis, floorplan, grid, placement, global route | tile origins on the track grids, no M7 reserve, rail stacks two cuts wide: 0 overflow after the tree and all repairs (8d9f3fa); edge pins moved off the first rail row's stacks (97bd23a, not yet routed) |
 | Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); the ECO in sessions with the clock wires kept (cf9b7a2 to 983925d) routes clean and loses the offsets, its split clock nets having been timed without wires (run record "Top ECO in sessions, clock wires kept"); the sessions read the touched nets' estimates (b8f0770), and a second round on the trial's route with the clock nets as routed routes clean and holds its offsets (run F; run record "Top ECO, second round on the trial's route"); a last round of explicit edits timed on the extraction, with a route of the touched nets alone, routes clean (run G, 3632c42; run record "Top ECO, last rounds by explicit edits") |
-| Top: GDS, `signoff run` | run G: SIGNOFF OPEN, 28 checks passed, figures recorded in `runs/signoff.csv`; setup, hold in `func`, routing, DRC, LVS, clocks and IR drop pass; hold at FF in `shift` and `capture` (one endpoint, -0.6 ps) and slew (30 pins at SS) open (`signoff/pending`); not signed off |
-| Own checks (`make own-checks`) | flat timing measures skew per clock and phase and offsets per column, and in `shift` holds scan_en at the scan flops, so every register behind a clock gate is timed (c6bed6f); on run G hold-buffer area (18.35%) and flat timing (clk skew 101.0 ps at SS, column 3's capture offset 26.0 ps at FF, hold) fail; the chain summaries traced on run G's final database equal the committed ones; `make own-checks-bad` passes (every check fails on its bad input, 59cb22c) |
+| Top: GDS, `signoff run` | make build from synthesis (8a97567): SIGNOFF FAIL, 27 checks passed, figures recorded in `runs/signoff.csv`; setup, slew, routing, DRC, LVS, clocks and power pass; hold at FF in `shift` and `capture` (-21.3 ps, two tile scan inputs) and IR drop on VSS (2.01%) fail, and the slew row in `signoff/pending` is no longer needed; run G (by hand): SIGNOFF OPEN, 28 passed; not signed off |
+| Own checks (`make own-checks`) | flat timing measures skew per clock and phase and offsets per column, and in `shift` holds scan_en at the scan flops, so every register behind a clock gate is timed (c6bed6f); on the make build hold-buffer area (15.11%) and flat timing (`clk` skew 114.8 ps at SS, offsets of columns 1 and 3 at 25.4 and 31.5 ps at SS) fail; the chain summaries traced on the make build's final database equal the committed ones; `make own-checks-bad` passes (every check fails on its bad input, 59cb22c) |
 | RTL freeze | declared at 24826bd, tile die 89.802 x 89.640 um |
 | IR drop in scan shift | configurations `signoff/tsu_shift_ir.toml` and `signoff/tsu_tile_shift_ir.toml`, on the bench run `shift_power` |
 | Hand-off | `make handoff` builds every view of both levels with a manifest (tried on the first-pass databases); integration notes in `doc/integration.rst` |
@@ -196,7 +218,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | setup at SS, tile | >= 0, 1.0 GHz | +13.6 ps (sign-off) | Tile rebuilt by make, 40189f6 |
 | hold at SS, TT and FF, tile | >= 0 | +7.2 ps at FF (sign-off) | Tile rebuilt by make, 40189f6 |
 | placed setup at SS, top | within 5% of the period | -4.7 ps, one endpoint | Top placement on the fixed RTL (trial E), 863f10f |
-| setup and hold, top | >= 0 in every mode | setup +8.3 ps (every mode and corner); hold met in func at every corner and in shift and capture at SS and TT, -0.6 ps at FF in shift and capture on 1 endpoint (sign-off); flat: hold -5.4 ps at FF in func, -16.9 ps at FF inside the tiles in shift and capture (own check) | Top ECO, last rounds (run G), 3632c42 |
+| setup and hold, top | >= 0 in every mode | make build: setup +8.6 ps at SS (every mode and corner), hold met in `func` at every corner (+4.3 ps at FF) and in the test modes at SS and TT, -21.3 ps at FF in `shift` and `capture` on two tile scan inputs (sign-off); run G: setup +8.3 ps, hold -0.6 ps at FF on one endpoint; flat, run G: hold -5.4 ps at FF in func, -16.9 ps at FF inside the tiles in shift and capture (own check) | Top built by make from synthesis, 8a97567; Top ECO, last rounds (run G), 3632c42 |
 | throughput | >= 500 nodes per ray per 1,000 cycles | 533.6 (3,735.2 per 1,000 cycles, 7 rays) | bench, 24826bd |
 | node in to request out | <= 8 cycles | 7 | bench, 24826bd |
 | tile cells | about 27,000 | 26,472 at `RAYS` = 7 (synthesis) | `make cell-count`, 96cba80 |
@@ -204,15 +226,15 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | tile utilization | 54% | 54.12% at the floorplan | Tile sign-off after the ECO, a87ce15 |
 | tile outline | square to 1.2:1 | 89.802 x 89.640 um | Tile sign-off after the ECO, a87ce15 |
 | SLVT share | <= 25% per level | tile 0%; top 0% at synthesis | Tile sign-off after the ECO, a87ce15 |
-| hold buffers | < 8% of cell area | tile 4.15% (own check on the rebuilt tile); top 18.35% on run G's final database (own check, 9,937 hold buffers; the flow counts 15.10%), 18.39% on run F, 18.11% on the pin buffer trial | Tile rebuilt by make, 40189f6; Top ECO, last rounds (run G), 3632c42 |
-| clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top, own flat timing on run G's sign-off netlists: clk 101.0 ps at SS and 78.2 ps at FF, phase 0 95.4 ps at SS in shift and capture, the other phases 47.2 to 80.1 ps (run F: clk 103.2 ps at SS) | Tile sign-off after the ECO, a87ce15; Top ECO, last rounds (run G), 3632c42 |
-| boundary offset | tile 0 to 25 ps before the top | run G: 10.7 to 24.4 ps in func and capture at SS and FF, and 26.0 ps for column 3 in capture at FF (own flat timing), 7.2 to 21.6 ps (flow's final timing); run F: 8.2 to 22.6 ps (own flat timing); pin buffer trial: 8.1 to 18.9 ps at SS in func after the clock ECO on extracted wires; -22.8 to 25.0 ps at SS in func and -24.5 to 26.1 ps in capture after the ECO's last route rerouted the clock nets (flow's final timing); ECO in sessions: 17.5 to 22.5 ps at SS on its balance, 68.3 to 103.7 ps at SS on the final extraction (flow's final timing) | Top clock tree, pin buffers, 779d6f1; Top ECO in sessions, clock wires kept, adb57af; Top ECO, second round (run F), b8f0770 |
-| clock-pin slew at TT | <= 60 ps | tile 49.8 ps, sign-off clocks check passes; top 36.6 ps, sign-off clocks check passes | Tile rebuilt by make, 40189f6; Top ECO, last rounds (run G), 3632c42 |
-| static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.69 mW (signoff 1.6d, today's tile runs); top 1.75% (virus, 41.80 mW) on run G, 1.04% in scan shift (39.1 mW) on the first pass | Tile rebuilt by make, 40189f6; Top ECO, last rounds (run G), 3632c42; Top sign-off, first full run, f720607 |
+| hold buffers | < 8% of cell area | tile 4.15% (own check on the rebuilt tile); top 15.11% on the make build's final database (own check), 18.35% on run G, 18.39% on run F, 18.11% on the pin buffer trial | Tile rebuilt by make, 40189f6; Top built by make from synthesis, 8a97567 |
+| clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top, own flat timing: make build `clk` 114.8 ps at SS; run G `clk` 101.0 ps at SS and 78.2 ps at FF, phase 0 95.4 ps at SS in shift and capture, the other phases 47.2 to 80.1 ps | Tile sign-off after the ECO, a87ce15; Top built by make from synthesis, 8a97567; Top ECO, last rounds (run G), 3632c42 |
+| boundary offset | tile 0 to 25 ps before the top | make build: 4.3 to 31.5 ps at SS in func (columns 1 and 3 over, own flat timing), 1.8 to 26.3 ps (flow's final timing); run G: 10.7 to 24.4 ps in func and capture at SS and FF, and 26.0 ps for column 3 in capture at FF (own flat timing); run F: 8.2 to 22.6 ps (own flat timing); earlier attempts in their run records | Top built by make from synthesis, 8a97567; Top ECO, second round (run F), b8f0770; Top ECO, last rounds (run G), 3632c42 |
+| clock-pin slew at TT | <= 60 ps | tile 49.8 ps, sign-off clocks check passes; top 35.2 ps on the make build (36.6 ps on run G), sign-off clocks check passes | Tile rebuilt by make, 40189f6; Top built by make from synthesis, 8a97567 |
+| static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.69 mW; top 2.01% on VSS (virus, 41.71 mW) on the make build, at one clock split buffer, 1.07% in scan shift (39.66 mW); 1.75% on run G | Tile rebuilt by make, 40189f6; Top built by make from synthesis, 8a97567; Top ECO, last rounds (run G), 3632c42 |
 | scan chains | <= 800 flops, 5% balance in a tile | tile 8 of 735 or 736, top 9 of 789 or 790 | Tile placement at seven rays; Top placement on the fixed RTL, 863f10f |
 | top outline and channels | bands and channels <= 10 um, die <= 85,640 um2 | 406.782 x 208.980 um (85,009 um2), widest band 9.984 um | Top floorplan on the track grids, 2cf08b2 |
 | top global route | no overflow | 0 after the tree and all repairs | Top rebuild by make, 9f2c10e; Top clock tree, third structure, 8d9f3fa |
-| top routing and DRC | clean | 0 router markers, 0 DRC violations, LVS traced clean (sign-off on run G) | Top ECO, last rounds (run G), 3632c42 |
+| top routing and DRC | clean | 0 router markers, 0 DRC violations, LVS traced clean (sign-off on the make build and on run G) | Top built by make from synthesis, 8a97567; Top ECO, last rounds (run G), 3632c42 |
 
 ## Using the repository
 
@@ -228,8 +250,8 @@ Murphi models need the Debian package `rumur`.
 | `make tile-place` | tile synthesis to a placed, scan-stitched database | 4 min |
 | `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 46 min from synthesis (commit 40189f6), 31 of them in routing |
 | `make top-place`, `make top-grt` | top synthesis, floorplan, grid, placement, global route | 5 min at 8 threads to the placed top (commit 9f2c10e); the placement global route 3.5 min at 4 |
-| `make top-gds` | top clock tree, repair, global and detailed route, ECO, finish, timing by mode and corner, layout picture | at 6 threads on the pin buffer trial (facf393 to 779d6f1): clock tree 15 min, repair and test-mode hold 7 min, global route 10 min, detailed route 123 min for 7 passes, ECO 140 min, finish and final timing 8 min |
-| `make top-eco` | the timing ECO on the routed top: in func a session for slew and clock net splits (none with `TOP_ECO_CLOCK_SPLITS=0`), one for the boundary offsets and one for setup and hold, then one per test mode and corner, then a last func session for slew and hold that routes every edit and keeps untouched clock wires; then the last round (`flow/tsu/eco_fix.tcl`): slew at SS, hold at FF in each mode, by explicit edits timed on the extraction, and a route of the touched nets alone (`TOP_ROUTED=9_fix2` adds a second round) | ECO sessions 12 min at 6 threads and its last session 2 h with its route, beside a second route, in run F (b8f0770); the last round's sessions 1 to 7 min at 8 threads and its route 57 min at 12 threads in run G (3632c42) |
+| `make top-gds` | top clock tree, repair, global and detailed route, ECO, last rounds, finish, timing by mode and corner, layout picture | from synthesis on commit 8a97567 with `TOP_CORES=8 TOP_ROUTE_CORES=14`, about 4 hours: clock tree 14.5 min, repair and test-mode hold 6.6 min, global route 9.3 min, detailed route 43.5 min, ECO 57 min (47 of them its route), last rounds 56 and 57 min (about 50 each in their routes), finish and final timing 7 min |
+| `make top-eco` | the timing ECO on the routed top: in func a session for slew and clock net splits (none with `TOP_ECO_CLOCK_SPLITS=0`), one for the boundary offsets and one for setup and hold, then one per test mode and corner, then a last func session for slew and hold that routes every edit and keeps untouched clock wires; then the last rounds (`flow/tsu/eco_fix.tcl`): slew and setup at SS, hold at FF in each mode, by explicit edits timed on the extraction, and a route of the touched nets alone, three rounds by default (`TOP_ROUTED=9_fix2` stops after two, run H's recipe, and `9_fix` after one) | see `make top-gds`; the third round has been run by hand only |
 | `make handoff` | every hand-off view of both levels and their manifest, from the final databases | 5 min at 2 threads |
 | `make model` | the Murphi protocol models | 10 min |
 | `make signoff` | every level to GDS, `signoff run` and the scan-shift IR configuration on each, the chain summaries, then the project's own checks | hours; the tile's `signoff run` took 19.4 min at `-j 6` (1.6d), the top's 27 min on 12 cores on the first pass |
