@@ -45,6 +45,8 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top built by make`_                   top     global rt   -105.2    -6,944    -20.3 FF   0         --     5,223
 `Top built by make`_                   top     route       +8.6      0.0       -26.6      0         0      5,318
 `Top built by make`_                   top     sign-off    +8.6      --        -21.3 FF   0         0      5,318
+`Top built by make`_                   top     route       +7.9      0.0       -26.6      0         0      5,319
+`Top built by make`_                   top     sign-off    +7.9      --        +5.1 FF    0         0      5,319
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst

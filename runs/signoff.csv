@@ -4,20 +4,20 @@ tsu,bench_nodes_per_kcycle,3735.2
 tsu,bench_rays_per_tile,7
 tsu,bench_shift_end_ns,12715.3
 tsu,bench_shift_start_ns,207.1
-tsu,cell_area_um2,5318.39
+tsu,cell_area_um2,5319
 tsu,core_area_um2,84789.6
 tsu,die_area_um2,85009.3
 tsu,excepted_endpoints,234
 tsu,exceptions,17
-tsu,hold_slack_ns,-0.021257
+tsu,hold_slack_ns,0.005105
 tsu,max_delays_ns,6
 tsu,node_rate_per_ray,533.6
 tsu,period_ns,1
-tsu,power_mw,41.706
-tsu,setup_slack_ns,0.008631
+tsu,power_mw,41.7072
+tsu,setup_slack_ns,0.007946
 tsu,synth_cells,18910
 tsu,timed_endpoints,56821
-tsu,wire_length_um,613887
+tsu,wire_length_um,613902
 tsu_tile,bench_node_to_request_cycles,7
 tsu_tile,bench_nodes_per_kcycle,3735.2
 tsu_tile,bench_rays_per_tile,7

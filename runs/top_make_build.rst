@@ -140,15 +140,71 @@ the routed clock nets, which this recipe does not run.
 Third round
 -----------
 
-The third round (``TOP_FIX_ROUND=3``, commit of this record) takes a delay
-cell beside a tile input to 25 ps over zero in the test modes, since the
-route of its net moves it. Its capture session added 4 delay cells and
-stepped them up six times, and left ``u_tile6/scan_in[4]`` at +15.1 ps,
-its second delay cell stopped by EST-0104. It runs by hand with the
-command lines of make, since the change to ``flow/tsu/eco_fix.tcl`` makes
-make run the first two rounds again. Its route had not ended when this
-record was written.
+The second round's one class of miss was hold at the tile scan inputs,
+which its route had moved. The third round (``TOP_FIX_ROUND=3``, commit
+5743131) takes a delay cell beside a tile input to 25 ps over zero in the
+test modes, so that the route of the net that reached the pin can move
+it without a miss; other endpoints keep the 5 ps margin. It ran by hand
+with the command lines of make (``flow/tsu/eco_fix.tcl`` changed, so make
+would have run the first two rounds again), and so did its finish, final
+timing, picture and chain summaries.
 
+.. csv-table::
+   :header: "last round 3 session", "time", "figures"
+   :widths: 22, 10, 68
+
+   "``slew``", "83 s", "3 nets over 280 ps at SS, 0 left; 2 drivers resized, 1 repeater; setup +8.6 ps at SS"
+   "``hold_func``", "74 s", "hold +4.3 ps at FF before, 2 delay cells, +5.1 ps after"
+   "``hold_capture``", "103 s", "hold -21.3 ps at FF before, 4 delay cells stepped up 6 times; ``u_tile6/scan_in[4]`` left at +15.1 ps, its second delay cell stopped by EST-0104"
+   "``hold_shift``", "55 s", "hold +5.1 ps at FF, no cell"
+   "``route``", "55 min", "18 nets routed again, 0 violations, no antenna violation; setup +7.9 ps at SS, hold +5.0 ps at FF in ``func``"
+
+Flow's final timing: setup +7.9 ps at SS, hold at FF +0.8 ps in ``func``,
++4.2 ps in ``shift`` and +5.1 ps in ``capture``, no slew miss at any
+corner, offsets 1.8 to 26.3 ps at SS. The chain summaries traced on the
+final database equal the committed ones.
+
+Sign-off of the third round: ``signoff run signoff/tsu.toml --out
+build/signoff/tsu --record -j 14`` (19.7 min)::
+
+   PASS  electrical   19 of 19 items passed, 241 s
+   FAIL  slack        45 of 46 items passed, 243 s
+           fail pending/hold/*: nothing fails under the pending row tsu:slack:hold/*: remove the row
+   OPEN  ir           1 of 2 items passed, 400 s
+           fail drop/VSS: 2.0064 % (at most 1.9), 14 mV at clkbuf_split_11 (106.704, 154.71) [open: ...]
+   PASS  drc          3 of 3 items passed, 1087 s
+   PASS  clocks       18 of 18 items passed, 1168 s
+   SIGNOFF FAIL tsu (not signed off): 28 passed; failed: slack; open: ir; not applicable: frozen, antenna, faults, record
+
+Setup (+7.9 ps at SS) and hold (+5.1 ps at FF) pass in every mode and
+corner, and slew at every pin; the slack check failed only on the
+pending hold row, which this record's commit removes. With the row
+removed, ``signoff run --only slack`` on the same build (2.1 min) gives
+``PASS  slack        45 of 45 items passed``.
+
+IR drop on VSS is the one open item of sign-off (the pending row above),
+unchanged by the round.
+
+============================  ==============  ==============  ==============
+figure (sign-off)             round 2         round 3         run G (by hand)
+============================  ==============  ==============  ==============
+setup at SS                   +8.6 ps         +7.9 ps         +8.3 ps
+hold at FF                    -21.3 ps        +5.1 ps         -0.6 ps
+slew pins over 320 ps (SS)    0               0               30
+IR drop, VSS (virus)          2.01%           2.01%           1.75%
+power (virus)                 41.71 mW        41.71 mW        41.80 mW
+cell area                     5,318.4 µm²     5,319.0 µm²     5,515.0 µm²
+checks passed                 27              28              28
+============================  ==============  ==============  ==============
+
+Hold-buffer area on the third round's final database: 15.11% (FAIL, as
+on the second). Flat timing on its sign-off netlists and
+parasitics (``make own-flat-timing``, 6 threads) fails in all six runs,
+within 0.1 ps of the second round: ``clk`` skew 114.9 ps at SS, phase 0
+105.9 ps at SS in ``shift`` and ``capture``, offsets of column 1 25.5 ps
+and column 3 31.5 ps at SS in ``func`` (38.5 ps in ``capture``), hold
+-7.6 ps at FF in ``func`` and -20.0 ps at FF in the test modes, seen
+only flat.
 Notes
 -----
 

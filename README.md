@@ -9,11 +9,11 @@ request. It is built as eight copies of one hardened tile, `tsu_tile`, under
 a top level, `tsu`, in ASAP7 at 1.0 GHz, with all storage in flip-flops and
 no macros.
 
-<img src="runs/images/tsu_tile_routed.png" width="320" alt="Routed tsu_tile, cells coloured by unit"> <img src="runs/images/tsu_routed_fix.png" width="480" alt="Routed tsu top after the last ECO rounds (run H)">
+<img src="runs/images/tsu_tile_routed.png" width="320" alt="Routed tsu_tile, cells coloured by unit"> <img src="runs/images/tsu_make_build.png" width="480" alt="Routed tsu top built by make from synthesis">
 
 The routed tile (89.8 x 89.6 um): node input along the south edge, the sort
 network above it, stack, pop and spill logic in the middle and north. The
-routed top of run H (406.8 x 209.0 um): eight tiles in four columns and two
+routed top built by make (406.8 x 209.0 um): eight tiles in four columns and two
 rows, the node retiming along the south edge, requests along the north,
 spill and refill down the east edge and along the middle channel.
 
@@ -31,28 +31,29 @@ is recorded in `runs/`, and each figure below names its run and commit.
   sign-off repeated every recorded figure. An earlier rebuild at
   1cc632b reproduced the signed-off tile of a87ce15 to the byte. This tile's
   views are the ones the top uses.
-- **Top: built by make from synthesis, not signed off.** Commit 8a97567
-  (run record "Top built by make from synthesis"; `build/tsu`): after the
-  machine was replaced, `make top-gds NUM_CORES=6 TOP_CORES=8
-  TOP_ROUTE_CORES=14` took the top from synthesis through the tree,
-  route, one ECO round and two last rounds (run H's recipe) in about
-  4 hours; the stages to global route repeat the pin buffer trial's
-  figures exactly. `signoff run --record`: SIGNOFF FAIL, 27 passed; setup
-  +8.6 ps at SS in every mode, slew within the limit on every pin, DRC,
-  LVS, routing, clocks, power (41.71 mW) and the netlist checks pass;
-  failed: hold -21.3 ps at FF in `shift` and `capture` on
-  `scan_in[61]` into `u_tile6/scan_in[4]` (the route of the round's
-  touched nets moved that endpoint 26 ps), IR drop 2.01% on VSS at a
-  clock split buffer beside column 1's tile (limit 1.9), and the stale
-  pending slew row. A third last round that takes a delay cell beside a
-  tile input to 25 ps over zero in the test modes is being routed. Own
-  checks: hold buffers 15.11% (18.35% on run H); flat timing fails on
-  `clk` skew (114.8 ps at SS) and the boundary offsets of columns 1 and 3
-  (25.4 and 31.5 ps at SS), since this recipe has no second ECO round
-  to set the offsets again on the routed clock nets, as run F had.
-- **Top: run H, the best top so far, not signed off; its sign-off was
-  not recorded.** Commit 20a4cd6, run H (run record "Top ECO, last rounds
-  by explicit edits"): a second last round on run G, with repeaters placed
+- **Top: built by make from synthesis, not signed off; IR drop is
+  sign-off's one open item.** Commits 8a97567 and 5743131 (run record "Top built
+  by make from synthesis"; `build/tsu`): after the machine was replaced,
+  `make top-gds NUM_CORES=6 TOP_CORES=8 TOP_ROUTE_CORES=14` took the top
+  from synthesis through the tree, route, one ECO round and two last
+  rounds (run H's recipe) in about 4 hours, and a third last round ran
+  by hand with make's command lines. `signoff run --record` on the
+  third round: SIGNOFF FAIL, 28 checks passed; setup +7.9 ps at SS and hold +5.1 ps at
+  FF in every mode and corner, slew within the limit on every pin, DRC,
+  LVS, routing, clocks (clock-pin slew 35.2 ps at TT), power (41.71 mW)
+  and the netlist checks pass; open (`signoff/pending`): IR drop 2.01%
+  on VSS at a clock split buffer in the channel beside tile 3 (limit
+  1.9); the slack check failed only on a pending hold row left from the
+  second round, since removed (`signoff run --only slack` then passes,
+  45 of 45). The second round's sign-off had failed
+  on hold (-21.3 ps at FF on two tile scan inputs), which the route of
+  their nets had moved. Own checks (second round): hold buffers 15.11%
+  (18.35% on run H); flat timing fails on `clk` skew (114.8 ps at SS),
+  the boundary offsets of columns 1 and 3 (up to 38.5 ps), and hold seen
+  only flat, since this recipe has no second ECO round to set the
+  offsets again on the routed clock nets, as run F had.
+- **Top: run H, not signed off; its sign-off was not recorded.** Commit
+  20a4cd6, run H (run record "Top ECO, last rounds by explicit edits"): a second last round on run G, with repeaters placed
   halfway along a path around the tiles and the tile inputs left out of
   the slew target (`TOP_FIX_TILE_INPUTS=0`); 158 nets routed again (54 min
   at 14 threads, 0 router markers, no antenna violation). Flow's final
@@ -133,16 +134,17 @@ is recorded in `runs/`, and each figure below names its run and commit.
   ECO's `func` session on it takes setup at SS from -110.0 to -21.7 ps and
   hold from -100.6 to -28.7 ps at FF before its own route, which was not
   run to the end (run record "Top route, third structure").
-- **Open at the top** (make build, `signoff/pending`): hold -21.3 ps at
-  FF in the test modes on two tile scan inputs; IR drop 2.01% on VSS at
-  one clock split buffer; flat timing's `clk` skew 114.8 ps at SS and the
-  offsets of columns 1 and 3 (run H, by hand with a second ECO round:
-  102.0 ps and 25.0 ps), and hold misses inside the tiles in the test
-  modes (seen only flat); hold buffers 15.11% of the top's cell area
-  (limit under 8%), of which the 3,072 node bus inputs' hold cells alone
-  are about 5.8%; tile inputs over 320 ps at SS, which no check counts
-  (666 on run G). The make run was started by hand in steps, with two
-  code changes on the way (run record).
+- **Open at the top** (make build, `signoff/pending`): IR drop 2.01% on
+  VSS at one clock split buffer; flat timing's `clk` skew 114.8 ps at SS
+  and the offsets of columns 1 and 3 (run H, by hand with a second ECO
+  round: 102.0 ps and 25.0 ps), and hold misses seen only flat (inside
+  the tiles in the test modes, and -7.7 ps at FF in `func`); hold
+  buffers 15.11% of the top's cell area (limit under 8%), of which the
+  3,072 node bus inputs' hold cells alone are about 5.8%; tile inputs
+  over 320 ps at SS, which no check counts (666 on run G). The make run
+  was started in steps, with two code changes on the way, and its third
+  last round ran by hand (run record), so the closing `make signoff`
+  from a clean checkout is still to be run.
 - **Top: ECO in sessions, fifth attempt at the offsets, worse than the
   trial.** Commits cf9b7a2 to 983925d (run record "Top ECO in sessions,
   clock wires kept", on the trial's detailed route): the ECO found why the
@@ -205,7 +207,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | Tile: `signoff run` | SIGNOFF PASS |
 | Top: synthesis, floorplan, grid, placement, global route | tile origins on the track grids, no M7 reserve, rail stacks two cuts wide: 0 overflow after the tree and all repairs (8d9f3fa); edge pins moved off the first rail row's stacks (97bd23a, not yet routed) |
 | Top: clock tree, repair, route, ECO, finish | pin buffers at the tile clock pins (facf393); detailed route clean; ECO sessions edit in turn and route once (79d672b, 779d6f1); the ECO in sessions with the clock wires kept (cf9b7a2 to 983925d) routes clean and loses the offsets, its split clock nets having been timed without wires (run record "Top ECO in sessions, clock wires kept"); the sessions read the touched nets' estimates (b8f0770), and a second round on the trial's route with the clock nets as routed routes clean and holds its offsets (run F; run record "Top ECO, second round on the trial's route"); a last round of explicit edits timed on the extraction, with a route of the touched nets alone, routes clean (run G, 3632c42; run record "Top ECO, last rounds by explicit edits") |
-| Top: GDS, `signoff run` | make build from synthesis (8a97567): SIGNOFF FAIL, 27 checks passed, figures recorded in `runs/signoff.csv`; setup, slew, routing, DRC, LVS, clocks and power pass; hold at FF in `shift` and `capture` (-21.3 ps, two tile scan inputs) and IR drop on VSS (2.01%) fail, and the slew row in `signoff/pending` is no longer needed; run G (by hand): SIGNOFF OPEN, 28 passed; not signed off |
+| Top: GDS, `signoff run` | make build from synthesis with a third last round by hand (5743131): 28 checks passed, IR drop on VSS open (2.01%), slack failed only on a stale pending row (since removed); figures recorded in `runs/signoff.csv`; setup, hold, slew, routing, DRC, LVS, clocks and power pass; not signed off |
 | Own checks (`make own-checks`) | flat timing measures skew per clock and phase and offsets per column, and in `shift` holds scan_en at the scan flops, so every register behind a clock gate is timed (c6bed6f); on the make build hold-buffer area (15.11%) and flat timing (`clk` skew 114.8 ps at SS, offsets of columns 1 and 3 at 25.4 and 31.5 ps at SS) fail; the chain summaries traced on the make build's final database equal the committed ones; `make own-checks-bad` passes (every check fails on its bad input, 59cb22c) |
 | RTL freeze | declared at 24826bd, tile die 89.802 x 89.640 um |
 | IR drop in scan shift | configurations `signoff/tsu_shift_ir.toml` and `signoff/tsu_tile_shift_ir.toml`, on the bench run `shift_power` |
@@ -218,7 +220,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | setup at SS, tile | >= 0, 1.0 GHz | +13.6 ps (sign-off) | Tile rebuilt by make, 40189f6 |
 | hold at SS, TT and FF, tile | >= 0 | +7.2 ps at FF (sign-off) | Tile rebuilt by make, 40189f6 |
 | placed setup at SS, top | within 5% of the period | -4.7 ps, one endpoint | Top placement on the fixed RTL (trial E), 863f10f |
-| setup and hold, top | >= 0 in every mode | make build: setup +8.6 ps at SS (every mode and corner), hold met in `func` at every corner (+4.3 ps at FF) and in the test modes at SS and TT, -21.3 ps at FF in `shift` and `capture` on two tile scan inputs (sign-off); run G: setup +8.3 ps, hold -0.6 ps at FF on one endpoint; flat, run G: hold -5.4 ps at FF in func, -16.9 ps at FF inside the tiles in shift and capture (own check) | Top built by make from synthesis, 8a97567; Top ECO, last rounds (run G), 3632c42 |
+| setup and hold, top | >= 0 in every mode | make build, third last round: setup +7.9 ps at SS, hold +5.1 ps at FF, every mode and corner (sign-off); second round: hold -21.3 ps at FF in the test modes; flat, second round: hold -7.7 ps at FF in func, -20.0 ps at FF in shift and capture (own check) | Top built by make from synthesis, 5743131 |
 | throughput | >= 500 nodes per ray per 1,000 cycles | 533.6 (3,735.2 per 1,000 cycles, 7 rays) | bench, 24826bd |
 | node in to request out | <= 8 cycles | 7 | bench, 24826bd |
 | tile cells | about 27,000 | 26,472 at `RAYS` = 7 (synthesis) | `make cell-count`, 96cba80 |
@@ -226,11 +228,11 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | tile utilization | 54% | 54.12% at the floorplan | Tile sign-off after the ECO, a87ce15 |
 | tile outline | square to 1.2:1 | 89.802 x 89.640 um | Tile sign-off after the ECO, a87ce15 |
 | SLVT share | <= 25% per level | tile 0%; top 0% at synthesis | Tile sign-off after the ECO, a87ce15 |
-| hold buffers | < 8% of cell area | tile 4.15% (own check on the rebuilt tile); top 15.11% on the make build's final database (own check), 18.35% on run G, 18.39% on run F, 18.11% on the pin buffer trial | Tile rebuilt by make, 40189f6; Top built by make from synthesis, 8a97567 |
+| hold buffers | < 8% of cell area | tile 4.15% (own check on the rebuilt tile); top 15.11% on the make build's second round (own check), 18.35% on run G, 18.39% on run F, 18.11% on the pin buffer trial | Tile rebuilt by make, 40189f6; Top built by make from synthesis, 8a97567 |
 | clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top, own flat timing: make build `clk` 114.8 ps at SS; run G `clk` 101.0 ps at SS and 78.2 ps at FF, phase 0 95.4 ps at SS in shift and capture, the other phases 47.2 to 80.1 ps | Tile sign-off after the ECO, a87ce15; Top built by make from synthesis, 8a97567; Top ECO, last rounds (run G), 3632c42 |
 | boundary offset | tile 0 to 25 ps before the top | make build: 4.3 to 31.5 ps at SS in func (columns 1 and 3 over, own flat timing), 1.8 to 26.3 ps (flow's final timing); run G: 10.7 to 24.4 ps in func and capture at SS and FF, and 26.0 ps for column 3 in capture at FF (own flat timing); run F: 8.2 to 22.6 ps (own flat timing); earlier attempts in their run records | Top built by make from synthesis, 8a97567; Top ECO, second round (run F), b8f0770; Top ECO, last rounds (run G), 3632c42 |
 | clock-pin slew at TT | <= 60 ps | tile 49.8 ps, sign-off clocks check passes; top 35.2 ps on the make build (36.6 ps on run G), sign-off clocks check passes | Tile rebuilt by make, 40189f6; Top built by make from synthesis, 8a97567 |
-| static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.69 mW; top 2.01% on VSS (virus, 41.71 mW) on the make build, at one clock split buffer, 1.07% in scan shift (39.66 mW); 1.75% on run G | Tile rebuilt by make, 40189f6; Top built by make from synthesis, 8a97567; Top ECO, last rounds (run G), 3632c42 |
+| static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.69 mW; top 2.01% on VSS (virus, 41.71 mW) on the make build, at one clock split buffer, 1.07% in scan shift (39.66 mW); 1.75% on run G | Tile rebuilt by make, 40189f6; Top built by make from synthesis, 5743131; Top ECO, last rounds (run G), 3632c42 |
 | scan chains | <= 800 flops, 5% balance in a tile | tile 8 of 735 or 736, top 9 of 789 or 790 | Tile placement at seven rays; Top placement on the fixed RTL, 863f10f |
 | top outline and channels | bands and channels <= 10 um, die <= 85,640 um2 | 406.782 x 208.980 um (85,009 um2), widest band 9.984 um | Top floorplan on the track grids, 2cf08b2 |
 | top global route | no overflow | 0 after the tree and all repairs | Top rebuild by make, 9f2c10e; Top clock tree, third structure, 8d9f3fa |
@@ -246,7 +248,7 @@ Murphi models need the Debian package `rumur`.
 
 | command | what it does | time (6 threads) |
 |---|---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 11.4 min (clean checkout of commit 7f5ff94, environment emptied but for `PATH`, empty HOME, `SIGNOFF_JOBS=8`, beside the tile's make build at 6 threads): 4 passed, 0 failed; 10.0 min on 3109a98 at `SIGNOFF_JOBS=12`; 9.5 min on 33fd352, machine otherwise idle; 9.9 min on d3a99f4; 20.8 min on a clean checkout of adb57af at `SIGNOFF_JOBS=3` beside two top routes |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 11.4 min (clean checkout of commit 7f5ff94, environment emptied but for `PATH`, empty HOME, `SIGNOFF_JOBS=8`, beside the tile's make build at 6 threads): 4 passed, 0 failed; 22.2 min on 5743131 at `SIGNOFF_JOBS=4` beside a top route and the flat timing check; 10.0 min on 3109a98 at `SIGNOFF_JOBS=12`; 9.5 min on 33fd352, machine otherwise idle; 9.9 min on d3a99f4; 20.8 min on a clean checkout of adb57af at `SIGNOFF_JOBS=3` beside two top routes |
 | `make tile-place` | tile synthesis to a placed, scan-stitched database | 4 min |
 | `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 46 min from synthesis (commit 40189f6), 31 of them in routing |
 | `make top-place`, `make top-grt` | top synthesis, floorplan, grid, placement, global route | 5 min at 8 threads to the placed top (commit 9f2c10e); the placement global route 3.5 min at 4 |
