@@ -73,12 +73,19 @@ define tile_stage
 	@mkdir -p $(TILE)/logs
 	@echo "stage $(1): $(2)"
 	@start=$$(date +%s); \
-	$(TILE_ENV) $(OPENROAD) $(2) 2>&1 | tee $(TILE)/logs/$(1).log | \
-		{ grep --line-buffered -E '^(step|check|\[ERROR|Error)' || true; }; \
+	try=1; \
+	until $(TILE_ENV) $(OPENROAD) $(2) 2>&1 | tee $(TILE)/logs/$(1).log | \
+		{ grep --line-buffered -E '^(step|check|\[ERROR|Error)' || true; }; do \
+		if [ $$try -ge 3 ] || ! grep -q 'access_nets for the next try' $(TILE)/logs/$(1).log; then exit 1; fi; \
+		cp $(TILE)/logs/$(1).log $(TILE)/logs/$(1).try$$try.log; try=$$((try + 1)); \
+		echo "stage $(1): the router found no access point on a pin, try $$try"; \
+	done; \
 	echo "stage $(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
-TILE_COMMON := flow/common/setup.tcl $(TILE_SDC)
+# Every SDC that a mode's file sources counts, so that a change in any of
+# them reruns the stages that read it
+TILE_COMMON := flow/common/setup.tcl $(TILE_SDC) $(sort $(wildcard constraints/tsu_tile/*.sdc constraints/common/*.sdc))
 
 # Each stage's stamp holds a hash of its inputs, so that a stage reruns when
 # the content of an input changes and not when only its date does
@@ -303,12 +310,24 @@ include flow/handoff.mk
 # scan shift on each (the configurations that replace the functional
 # workload by the shift bench), then the project's own checks
 .PHONY: signoff
+# The tile's sign-off runs beside the top's build, which takes its views
+# only; the target fails at the end if either did. SIGNOFF_ARGS=--record
+# records the figures of a closing run.
+SIGNOFF_ARGS ?=
 signoff: tile-gds tile-views
-	signoff run signoff/tsu_tile.toml --out build/signoff/tsu_tile
-	signoff run signoff/tsu_tile_shift_ir.toml --only bench,power,ir --out build/signoff/tsu_tile_shift_ir
-	$(MAKE) --no-print-directory top-gds
+	@mkdir -p build/signoff
+	@echo "signoff: tile sign-off beside the top's build, log build/signoff/tsu_tile.log"
+	@{ signoff run signoff/tsu_tile.toml --out build/signoff/tsu_tile $(SIGNOFF_ARGS) && \
+	  signoff run signoff/tsu_tile_shift_ir.toml --only bench,power,ir --out build/signoff/tsu_tile_shift_ir; \
+	} > build/signoff/tsu_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory top-gds; top=$$?; \
+	wait $$tile; tile_status=$$?; \
+	grep -E '^SIGNOFF' build/signoff/tsu_tile.log || true; \
+	if [ $$tile_status -ne 0 ]; then echo "signoff: the tile's sign-off failed, see build/signoff/tsu_tile.log"; fi; \
+	if [ $$top -ne 0 ]; then echo "signoff: the top's build failed"; exit 1; fi; \
+	test $$tile_status -eq 0
 	$(MAKE) --no-print-directory own-chain-summaries
-	signoff run signoff/tsu.toml --out build/signoff/tsu
+	signoff run signoff/tsu.toml --out build/signoff/tsu $(SIGNOFF_ARGS)
 	signoff run signoff/tsu_shift_ir.toml --only bench,power,ir --out build/signoff/tsu_shift_ir
 	$(MAKE) --no-print-directory own-checks
 

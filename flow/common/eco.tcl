@@ -330,8 +330,50 @@ proc route_and_extract { name output corners } {
   puts "step: detailed route"
   set drc_report $build_dir/reports/eco_${name}_drc.rpt
   file delete $drc_report
-  detailed_route -output_drc $drc_report -output_maze $build_dir/reports/eco_${name}_maze.log \
-    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+  # The router can stop on a pin that it finds no access point for
+  # (DRT-1231), on a net that no edit touched but beside a cell that the
+  # edits put or moved next to it. The stage then lists that net in
+  # <output>.access_nets and fails, and make runs it again, which takes the
+  # listed nets' wires out before the route. A second route in the same
+  # session started from the first one's partial wires and kept 31 shorts
+  # on the tile.
+  set access_list $build_dir/$output.access_nets
+  set access_nets {}
+  if { [file exists $access_list] } {
+    set file [open $access_list r]
+    set access_nets [lsort -unique [split [string trim [read $file]]]]
+    close $file
+    set block [ord::get_db_block]
+    foreach name $access_nets {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        error "$access_list names $name, which is no net of this design"
+      }
+      destroy_wires [list $net]
+    }
+    puts "step: wires of [llength $access_nets] nets taken out after an earlier route found no access point on them"
+  }
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $drc_report -output_maze $build_dir/reports/eco_${name}_maze.log \
+                        -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1 } message]
+  set log [utl::teeStringEnd]
+  if { $failed } {
+    if { [regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name] } {
+      set block [ord::get_db_block]
+      set inst [$block findInst $inst_name]
+      if { $inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL" } {
+        set net_name [[[$inst findITerm $pin_name] getNet] getName]
+        set file [open $access_list a]
+        puts $file $net_name
+        close $file
+        error "detailed route: no access point at $inst_name/$pin_name; $net_name listed in $access_list for the next try"
+      }
+    }
+    error "detailed route: $message"
+  }
+  # The list served this route; a later run of the stage on new inputs
+  # starts without it
+  file delete $access_list
   check_eco_route $drc_report $build_dir/reports/antenna_eco_$name.rpt
   check_supplies
   save_stage $output

@@ -25,8 +25,13 @@ define top_stage
 	@mkdir -p $(TOP)/logs
 	@echo "stage tsu $(1): $(2)"
 	@start=$$(date +%s); \
-	$(TOP_ENV) openroad -exit -no_init -threads $(TOP_CORES) $(2) 2>&1 | tee $(TOP)/logs/$(1).log | \
-		{ grep --line-buffered -E '^(step|check|\[ERROR|Error)' || true; }; \
+	try=1; \
+	until $(TOP_ENV) openroad -exit -no_init -threads $(TOP_CORES) $(2) 2>&1 | tee $(TOP)/logs/$(1).log | \
+		{ grep --line-buffered -E '^(step|check|\[ERROR|Error)' || true; }; do \
+		if [ $$try -ge 3 ] || ! grep -q 'access_nets for the next try' $(TOP)/logs/$(1).log; then exit 1; fi; \
+		cp $(TOP)/logs/$(1).log $(TOP)/logs/$(1).try$$try.log; try=$$((try + 1)); \
+		echo "stage tsu $(1): the router found no access point on a pin, try $$try"; \
+	done; \
 	echo "stage tsu $(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
