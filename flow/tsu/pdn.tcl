@@ -47,6 +47,82 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
 
+# Feed the short rows of the west and east bands and of the column channels
+# from both ends. The M7 pairs stand 10.8 um apart, so each of these rows,
+# 8 to 10 um long between the die edge or a tile and the next tile, met a
+# stack of each net at one end only. On the make build (commit 8a97567) the
+# M1 and M2 rails of a channel row beside tile 3 dropped 11.5 mV of VSS
+# over their 8.5 um to a clock buffer at the far end, against 2.5 mV for the
+# whole grid above them (sign-off's drop map, 2.01% of VSS). Where a row end
+# lies more than $end_reach um from the nearest M7 strap of either net, an
+# extra pair goes 0.5 um inside that end.
+set end_reach 4.0
+set m7_width 0.544
+set m7_pair [expr {$m7_width + 0.512}]
+set m7_pitch 10.8
+set m7_offset 1.0
+proc regular_straps {net x0 x1} {
+  global m7_pitch m7_offset m7_pair
+  set first [expr {$net eq "VDD" ? $m7_offset : $m7_offset + $m7_pair}]
+  set xs {}
+  for {set x $first} {$x < $x1} {set x [expr {$x + $m7_pitch}]} {
+    if {$x >= $x0} {
+      lappend xs $x
+    }
+  }
+  return $xs
+}
+# The row stretches outside the tile columns, in um
+proc row_stretches {} {
+  global block die_width
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tsu_tile"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  }
+  set spans [lsort -unique -real -index 0 $spans]
+  if {[llength $spans] == 0} {
+    error "no tile placed before the grid"
+  }
+  set stretches {}
+  set x 0.0
+  foreach span $spans {
+    lassign $span x0 x1
+    if {$x0 > $x} {
+      lappend stretches [list $x $x0]
+    }
+    set x [expr {max($x, $x1)}]
+  }
+  if {$x < $die_width} {
+    lappend stretches [list $x $die_width]
+  }
+  return $stretches
+}
+set end_pairs {}
+foreach stretch [row_stretches] {
+  lassign $stretch x0 x1
+  foreach end {west east} {
+    set far 0.0
+    foreach net {VDD VSS} {
+      set xs [regular_straps $net $x0 $x1]
+      set reach [expr {[llength $xs] == 0 ? $x1 - $x0 : ($end eq "west" ? [lindex $xs 0] - $x0 : $x1 - [lindex $xs end])}]
+      set far [expr {max($far, $reach)}]
+    }
+    if {$far > $end_reach} {
+      # The pair's VDD strap centre, 0.5 um inside the row end
+      set vdd [expr {$end eq "west" ? $x0 + 0.5 + $m7_width / 2 : $x1 - 0.5 - $m7_width / 2 - $m7_pair}]
+      lappend end_pairs $vdd
+      add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.512 -pitch $m7_pitch \
+        -offset [expr {$vdd - [ord::dbu_to_microns [[$block getCoreArea] xMin]]}] -number_of_straps 1 \
+        -starts_with POWER
+      puts [format "step: rows %.3f to %.3f um: %s end %.1f um from a strap, M7 pair at %.3f um" $x0 $x1 $end $far $vdd]
+    }
+  }
+}
+
 # Space the upper cuts to the deck's rules, which pdngen's default arrays break
 add_pdn_connect -grid top -layers {M1 M2}
 # Join each M2 rail to the M7 straps by a stack two cuts wide. A stack as
@@ -64,6 +140,35 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 puts "step: grid"
 pdngen
+
+# Stop on a row end that the grid leaves more than end_reach from an M7
+# strap of either net that runs the core's height
+set core_y0 [[$block getCoreArea] yMin]
+set core_y1 [[$block getCoreArea] yMax]
+set strap_xs [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box yMax] - [$box yMin] >= 0.95 * ($core_y1 - $core_y0)} {
+        dict lappend strap_xs $net [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+}
+foreach stretch [row_stretches] {
+  lassign $stretch x0 x1
+  foreach net {VDD VSS} {
+    set inside [lsort -real [lmap x [dict get $strap_xs $net] { expr {$x >= $x0 && $x <= $x1 ? $x : [continue]} }]]
+    if {[llength $inside] == 0} {
+      error [format "rows %.3f to %.3f um: no M7 strap of %s" $x0 $x1 $net]
+    }
+    set reach [expr {max([lindex $inside 0] - $x0, $x1 - [lindex $inside end])}]
+    if {$reach > $end_reach} {
+      error [format "rows %.3f to %.3f um: a row end %.1f um from the nearest M7 strap of %s" $x0 $x1 $reach $net]
+    }
+  }
+}
+puts "step: every row end within $end_reach um of an M7 strap of each net, [llength $end_pairs] pairs added"
 
 # Move each south and north port pin that stands right beside a rail stack
 # of the first rail row to the nearest free pin slot clear of every stack.
