@@ -428,3 +428,31 @@ proc match_ring_legs {} {
   }
 }
 
+# Registers in groups: the clock pins of one net within one 25 um square,
+# with the group's centre in um
+proc register_groups { pins } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set key [list [get_full_name [get_nets -of_objects $pin]] \
+      [expr { int($x / $dbu / 25.0) }] [expr { int($y / $dbu / 25.0) }]]
+    dict lappend groups $key [list $pin [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  }
+  set result {}
+  dict for {key members} $groups {
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach member $members {
+      lassign $member pin x y
+      lappend pins $pin
+      lappend xs $x
+      lappend ys $y
+    }
+    set centre [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] \
+      [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+    lappend result [list $centre $pins]
+  }
+  return $result
+}

@@ -263,3 +263,142 @@ proc balance_routed_columns { slew_target } {
   }
   match_routed_ring_legs $slew_target
 }
+
+# A clock buffer ahead of a group of clock pins of one net, at a place in
+# um, named prefix<n>; its output net is a clock net. The detailed
+# placement at the session's end legalizes it.
+proc clock_buffer_before { pins master location prefix } {
+  set block [ord::get_db_block]
+  set index 0
+  while { [$block findInst $prefix$index] ne "NULL" } {
+    incr index
+  }
+  set name $prefix$index
+  set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
+  set net [[lindex $iterms 0] getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    if { [$iterm getNet] ne $net } {
+      error "$name: the clock pins are on more than one net"
+    }
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $location x y
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+  global_connect
+  return $inst
+}
+
+# Keep the top's clk registers inside the window of the tiles' registers at
+# SS on the extracted wires: the earliest and latest tile registers are
+# each tile's clk pin plus the view's min and max clock tree paths. The
+# tree stage lifts early registers on placement estimates, about 1,400
+# BUFx4 on the make build from synthesis, 767 of them in chains; on its
+# routed wires the registers behind the fill link end's clock gates came
+# last, 18 ps after the latest tile register, and some spill link
+# registers first, 12 ps before the earliest (flat timing: clk skew
+# 114.9 ps at SS, limit 100). A leaf lift buffer whose registers come
+# after the window is taken out, its registers moved to its input net, one
+# buffer a register group and round; a group of registers before the
+# window gets a BUFx4 ahead of it. The window is narrowed by margin_ps at
+# each end. The reload script reads the session's parasitics again after
+# each round's edits.
+proc fit_top_registers { margin_ps reload } {
+  set block [ord::get_db_block]
+  lassign [tile_tree_paths slow clk] tree_min tree_max
+  sta::worst_slack_cmd max
+  set earliest ""
+  set latest ""
+  foreach column {0 1 2 3} {
+    foreach pin [column_pins $column clk] {
+      set at [pin_arrival $pin slow]
+      set early [expr { $at + $tree_min }]
+      set late [expr { $at + $tree_max }]
+      set earliest [expr { $earliest eq "" ? $early : min($earliest, $early) }]
+      set latest [expr { $latest eq "" ? $late : max($latest, $late) }]
+    }
+  }
+  set low [expr { $earliest + $margin_ps }]
+  set high [expr { $latest - $margin_ps }]
+  set registers {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [[$inst getMaster] getType] eq "CORE" } {
+      lappend registers $pin
+    }
+  }
+  puts [format "step: tile registers %.1f to %.1f ps at SS, top registers kept within %.1f to %.1f ps" \
+    $earliest $latest $low $high]
+  set removed 0
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set late_pins [dict create]
+    set early_pins {}
+    set first ""
+    set last ""
+    foreach pin $registers {
+      set at [pin_arrival $pin slow]
+      set first [expr { $first eq "" ? $at : min($first, $at) }]
+      set last [expr { $last eq "" ? $at : max($last, $at) }]
+      if { $at > $high } {
+        dict set late_pins [sta::sta_to_db_pin $pin] $at
+      } elseif { $at < $low } {
+        lappend early_pins $pin
+      }
+    }
+    puts [format "step: round %d: top registers %.1f to %.1f ps, %d late, %d early" \
+      $round $first $last [dict size $late_pins] [llength $early_pins]]
+    set changed 0
+    # Late: a lift buffer that drives only register clock pins, all late
+    set lifts {}
+    foreach inst [$block getInsts] {
+      if { ![string match clock_lift* [$inst getName]] } {
+        continue
+      }
+      set loads {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      set all_late [expr { [llength $loads] > 0 }]
+      foreach load $loads {
+        if { ![dict exists $late_pins $load] } {
+          set all_late 0
+          break
+        }
+      }
+      if { $all_late } {
+        lappend lifts $inst
+      }
+    }
+    foreach inst $lifts {
+      remove_delay_cell $inst
+      incr removed
+      incr changed
+    }
+    # Early: a lift buffer ahead of each group, made in the database, since
+    # insert_buffer stops on the extraction's parasitics (EST-0104)
+    foreach group [register_groups $early_pins] {
+      lassign $group centre pins
+      clock_buffer_before $pins BUFx4_ASAP7_75t_L $centre clock_lift_eco
+      incr added
+      incr changed
+    }
+    if { $changed == 0 } {
+      break
+    }
+    # Time the edits as the next session will: the nets they touched on
+    # placement estimates
+    uplevel #0 $reload
+    sta::worst_slack_cmd max
+  }
+  puts "step: $removed lift buffers taken out after the window, $added put ahead of early registers"
+}

@@ -236,32 +236,6 @@ estimate_parasitics -placement
 # costs hold buffers. Each round puts a buffer ahead of every early group
 # of registers, where a group is the registers of one net within one 25 um
 # square, and the buffer stands at the group's centre.
-proc register_groups { pins } {
-  global dbu
-  set groups [dict create]
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    set key [list [get_full_name [get_nets -of_objects $pin]] \
-      [expr { int($x / $dbu / 25.0) }] [expr { int($y / $dbu / 25.0) }]]
-    dict lappend groups $key [list $pin [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
-  }
-  set result {}
-  dict for {key members} $groups {
-    set pins {}
-    set xs {}
-    set ys {}
-    foreach member $members {
-      lassign $member pin x y
-      lappend pins $pin
-      lappend xs $x
-      lappend ys $y
-    }
-    set centre [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] \
-      [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
-    lappend result [list $centre $pins]
-  }
-  return $result
-}
 set lifted 0
 set drivers {}
 for {set column 0} {$column < 4} {incr column} {

@@ -496,6 +496,10 @@ if { $split_session } {
     set insertion($corner) [tile_insertion $corner clk]
   }
   balance_routed_columns $clock_slew_target
+  # Then keep the top's registers within the tiles' window, which bounds
+  # the skew through the hierarchy, and set the offsets again on the result
+  fit_top_registers 3.0 {reload_session_parasitics $block $nets_before [changed_cells $block $cells_before] $corners}
+  balance_routed_columns $clock_slew_target
   remove_input_hold_cells
 } elseif { $slew_session } {
   # The hold sessions' delay cells, legalized up to three bins from their
