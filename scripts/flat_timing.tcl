@@ -344,6 +344,11 @@ if { [catch {
   judge "hold" [expr { $hold >= 0 }] [format "worst %.1f ps, total %.1f ps" $hold $hold_tns]
   report_checks -path_delay max -group_path_count 3 -format end
   report_checks -path_delay min -group_path_count 3 -format end
+  # The worst hold path in full, with each clock path's cells, so that a
+  # miss shows which part of the tree the two registers do not share
+  if { $hold < 0 } {
+    report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -fields {slew cap} -digits 1
+  }
 
   # Every register of the mode's clocks must see the clock's rising edge
   step "check the rising clock edge at every register of [join [dict get $mode_clocks $mode] {, }]"
