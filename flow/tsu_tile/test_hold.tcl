@@ -17,6 +17,25 @@ report_corner_slack {slow fast}
 
 puts "step: repair hold"
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
+
+# At the top the two clock pins do not rise together: two muxes and two
+# legs feed them, and the 5% derate acts on the legs' uncommon part, which
+# the tile alone does not see. On the make build from synthesis, flat
+# timing found hold at -20.0 ps at FF in shift inside every tile, from the
+# clk tree to the ring tree (node_count_snapshot to node_count_copy, +10.8
+# ps in the tile alone). So the paths from the clk tree to the ring tree
+# keep 25 ps more: a second repair times them with ring_clk 25 ps late and
+# the ports' paths left out, since the port budgets count from a register
+# of one tree. The other way the ring tree's registers already sit after
+# the clk tree's. The sign-off constraints stay as the specification sets
+# them; only the margin is the flow's.
+set_clock_latency -source -late -clock scan_clk 25 [get_ports ring_clk]
+set_false_path -hold -from [all_inputs -no_clocks]
+set_false_path -hold -to [all_outputs]
+estimate_parasitics -placement
+puts "step: repair hold from the clk tree to the ring tree, ring_clk 25 ps late"
+report_corner_slack {slow fast}
+repair_timing -hold -hold_margin 8 -max_buffer_percent 1 -verbose
 detailed_placement
 check_placement -verbose
 global_connect
