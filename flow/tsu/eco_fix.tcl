@@ -44,6 +44,7 @@ if { ![dict exists $rounds $round] } {
   error "TOP_FIX_ROUND is $round, not one of [dict keys $rounds]"
 }
 lassign [dict get $rounds $round] base stem result
+set fix_round $round
 set sessions [subst {
   slew         {$base ${stem}_slew func slow}
   hold_func    {${stem}_slew ${stem}_hold_func func fast}
@@ -555,7 +556,30 @@ proc size_for_setup { target } {
   }
 }
 
-if { $session eq "slew" } {
+# A round after the first edits only where its base misses a limit of
+# the specification in the session's mode and corner: setup or slew at SS
+# in the slew session, hold at FF in a hold session. A session without
+# such a miss passes its input on, and a round without any routes nothing.
+# On the make build from synthesis the third round touched 18 nets, two
+# hold misses at FF (-21.3 ps) and 16 for margins alone, and its route took
+# 50 minutes however few the nets.
+set gated 0
+if { $fix_round >= 2 && $session ne "route" } {
+  if { $session eq "slew" } {
+    set worst [expr { 1e12 * [sta::worst_slack_scene [sta::find_scene slow] max] }]
+    set over [dict size [slew_misses 320.0]]
+    set gated [expr { $worst >= 0.0 && $over == 0 }]
+    puts [format "step: round %d: setup %.1f ps at SS, %d nets over the 320 ps slew limit%s" \
+      $fix_round $worst $over [expr { $gated ? ", no edits" : "" }]]
+  } else {
+    set worst [expr { 1e12 * [sta::worst_slack_scene [sta::find_scene fast] min] }]
+    set gated [expr { $worst >= 0.0 }]
+    puts [format "step: round %d: hold %.1f ps at FF in %s%s" $fix_round $worst $mode \
+      [expr { $gated ? ", no edits" : "" }]]
+  }
+}
+
+if { $session eq "slew" && !$gated } {
   # Two passes: a net that a buffer beside its driver leaves slow at its
   # far end gets a repeater in the second
   for {set pass 1} {$pass <= 2} {incr pass} {
@@ -699,7 +723,7 @@ proc strengthen_driver { net pin_name slew } {
   puts "step: hold: $pin_name $slew ps at SS, buffer [$inst getName] beside [get_full_name $driver]"
 }
 
-if { [string match hold_* $session] } {
+if { [string match hold_* $session] && !$gated } {
   # Setup slack at SS in func, from the slew session
   set setup [dict create]
   foreach line [read_lines $build_dir/${stem}_slew.setup] {
