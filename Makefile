@@ -311,25 +311,31 @@ include flow/handoff.mk
 # workload by the shift bench), then the project's own checks
 .PHONY: signoff
 # The tile's sign-off runs beside the top's build, which takes its views
-# only; the target fails at the end if either did. SIGNOFF_ARGS=--record
+# only, and the top's scan-shift IR drop beside the own checks; the target
+# goes on after a failed sign-off and fails at the end. SIGNOFF_ARGS=--record
 # records the figures of a closing run.
 SIGNOFF_ARGS ?=
 signoff: tile-gds tile-views
 	@mkdir -p build/signoff
 	@echo "signoff: tile sign-off beside the top's build, log build/signoff/tsu_tile.log"
-	@{ signoff run signoff/tsu_tile.toml --out build/signoff/tsu_tile $(SIGNOFF_ARGS) && \
+	@status=0; \
+	{ signoff run signoff/tsu_tile.toml --out build/signoff/tsu_tile $(SIGNOFF_ARGS) && \
 	  signoff run signoff/tsu_tile_shift_ir.toml --only bench,power,ir --out build/signoff/tsu_tile_shift_ir; \
 	} > build/signoff/tsu_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) --no-print-directory top-gds; top=$$?; \
-	wait $$tile; tile_status=$$?; \
+	$(MAKE) --no-print-directory top-gds && top=0 || top=1; \
+	wait $$tile && tile_status=0 || tile_status=1; \
 	grep -E '^SIGNOFF' build/signoff/tsu_tile.log || true; \
-	if [ $$tile_status -ne 0 ]; then echo "signoff: the tile's sign-off failed, see build/signoff/tsu_tile.log"; fi; \
+	if [ $$tile_status -ne 0 ]; then echo "signoff: the tile's sign-off failed, see build/signoff/tsu_tile.log"; status=1; fi; \
 	if [ $$top -ne 0 ]; then echo "signoff: the top's build failed"; exit 1; fi; \
-	test $$tile_status -eq 0
-	$(MAKE) --no-print-directory own-chain-summaries
-	signoff run signoff/tsu.toml --out build/signoff/tsu $(SIGNOFF_ARGS)
-	signoff run signoff/tsu_shift_ir.toml --only bench,power,ir --out build/signoff/tsu_shift_ir
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-chain-summaries || status=1; \
+	signoff run signoff/tsu.toml --out build/signoff/tsu $(SIGNOFF_ARGS) || status=1; \
+	echo "signoff: the top's scan-shift IR drop beside the own checks, log build/signoff/tsu_shift_ir.log"; \
+	signoff run signoff/tsu_shift_ir.toml --only bench,power,ir --out build/signoff/tsu_shift_ir \
+		> build/signoff/tsu_shift_ir.log 2>&1 & ir=$$!; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$ir || status=1; \
+	grep -E '^SIGNOFF' build/signoff/tsu_shift_ir.log || true; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Protocol models and CI
