@@ -23,16 +23,16 @@ tsu_tile,bench_nodes_per_kcycle,3735.2
 tsu_tile,bench_rays_per_tile,7
 tsu_tile,bench_shift_end_ns,12715.3
 tsu_tile,bench_shift_start_ns,207.1
-tsu_tile,cell_area_um2,4609.26
+tsu_tile,cell_area_um2,4613.27
 tsu_tile,core_area_um2,7857.22
 tsu_tile,die_area_um2,8049.85
 tsu_tile,excepted_endpoints,156
 tsu_tile,exceptions,11
-tsu_tile,hold_slack_ns,0.007247
+tsu_tile,hold_slack_ns,0.008028
 tsu_tile,max_delays_ns,1
 tsu_tile,period_ns,1
-tsu_tile,power_mw,3.73963
-tsu_tile,setup_slack_ns,0.01361
+tsu_tile,power_mw,3.74011
+tsu_tile,setup_slack_ns,0.009978
 tsu_tile,synth_cells,26472
 tsu_tile,timed_endpoints,35981
-tsu_tile,wire_length_um,222947
+tsu_tile,wire_length_um,223015

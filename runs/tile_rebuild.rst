@@ -116,3 +116,70 @@ left unchanged. The scan shift configuration (``signoff run
 signoff/tsu_tile_shift_ir.toml --only bench,power,ir``, 7.6 min) passes
 with 0.20% at 6.69 mW, as before. The old build's files were lost with
 the machine, so this rebuild was compared by figures, not byte by byte.
+
+Fourth rebuild, test-mode margin between the clock trees
+--------------------------------------------------------
+
+Commits def12f2 and e380c29. Flat timing of the top built by make (run
+record "Top built by make from synthesis") found hold at -20.0 ps at FF in
+``shift`` and ``capture`` inside every tile, on
+``u_ring_slave/node_count_copy``: launched from the ``clk`` tree (154.4 ps
+of insertion at FF), captured on the ``ring_clk`` tree (188.4 ps), +10.8 ps
+in the tile alone. At the top the two pins come from two muxes and two legs,
+whose arrivals differ by their balance and by the 5% derate on their
+uncommon part.
+
+A first try put the budget into the tile's scan clock constraints, a
+source latency of 30 ps each way on ``ring_clk``. It also moved the ring
+ports' budgets, which count from one register of the other tree: the
+test-mode hold repair put six hold cells on ``ring_in_data[3]``, and the
+flow's final timing failed setup in ``shift`` at SS by 24.8 ps (TNS
+-182.1 ps) on the ring inputs into ``u_ring_slave/threshold``. That tile
+was not signed off. The margin is now the flow's: the test-mode hold
+repair runs a second time with ``ring_clk`` 25 ps late and the ports'
+paths left out (``flow/tsu_tile/test_hold.tcl``), which took hold at FF
+from -15.2 ps to +8.0 ps under that margin. The sign-off constraints are
+as before. The tile's stamps now hash every SDC that a mode's file
+sources; before, a change to ``scan_clk.sdc`` alone would not have rerun
+the test-mode stages.
+
+``make tile-gds tile-views NUM_CORES=6`` reran from the floorplan (64.7
+minutes beside other runs, 26 of them in the first route). The ECO's
+``func`` route stopped on a pin without an access point (DRT-1231,
+``u_ray_stack/gen_ray[4].gen_entry[3].entry[23]/SE``, on ``scan_en``,
+beside the session's hold cells); the stage listed that net, make ran it
+again with the net's wires taken out, and the second try routed clean
+(17 minutes for both). A second route in the same session, tried first,
+started from the first one's partial wires and kept 31 shorts on M2.
+
+Flow's final timing on the extraction:
+
+==========  ===============  ==============
+mode        setup at SS      hold at FF
+==========  ===============  ==============
+func        +10.0 ps         +6.5 ps
+shift       +31.2 ps         +6.1 ps
+capture     +50.5 ps         +6.5 ps
+==========  ===============  ==============
+
+``signoff run signoff/tsu_tile.toml --record`` at ``SIGNOFF_JOBS=6``
+(11 min, beside the top's rehearsal)::
+
+   PASS  slack        45 of 45 items passed, 263 s
+   PASS  ir           2 of 2 items passed, 659 s
+   PASS  clocks       18 of 18 items passed, 619 s
+   SIGNOFF PASS tsu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Recorded figures that moved (``runs/signoff.csv``): setup +13.6 to
++10.0 ps, hold +7.2 to +8.0 ps, cell area 4,609.3 to 4,613.3 um2, wire
+length 222,947 to 223,015 um; power stays 3.740 mW. Hold buffers (own
+check): 4.23% of the cell area (4.15% before).
+
+Flat timing of the make-built top with this tile's netlist and extraction
+in place of the old one (a probe: the top's ECO had timed the old tile's
+views) passes hold in ``shift`` at FF, +3.5 ps (-20.0 ps before), and in
+``capture`` at FF leaves -0.7 ps on a tile-to-top request path that the
+top's last rounds had timed against the old views.
+The scan shift configuration (``signoff run
+signoff/tsu_tile_shift_ir.toml --only bench,power,ir``, 7.2 min) passes
+with 0.20% at 6.69 mW, as before.
