@@ -22,15 +22,18 @@ spill and refill down the east edge and along the middle channel.
 The design is **not signed off**: the tile is, the top is not. Each run
 is recorded in `runs/`, and each figure below names its run and commit.
 
-- **Tile: signed off, rebuilt by make.** `make tile-gds tile-views
-  NUM_CORES=6` rebuilds the tile from committed files, and
-  `signoff run signoff/tsu_tile.toml` gives SIGNOFF PASS (27 checks
-  passed) on that build at commit 40189f6, with the scan pins cut in
-  `func` (run record "Tile rebuilt by make"). On a new machine at
-  commit 7f5ff94 the rebuild from synthesis took 43 minutes and its
-  sign-off repeated every recorded figure. An earlier rebuild at
-  1cc632b reproduced the signed-off tile of a87ce15 to the byte. This tile's
-  views are the ones the top uses.
+- **Tile: signed off, rebuilt by make with a test-mode margin.**
+  `make tile-gds tile-views NUM_CORES=6` rebuilds the tile from committed
+  files. At commit e380c29 its test-mode hold repair keeps 25 ps more on
+  the paths from its `clk` tree to its `ring_clk` tree, since the top
+  feeds the two pins from two legs (flat timing had found -20.0 ps inside
+  every tile in `shift`). `signoff run signoff/tsu_tile.toml --record` on
+  that build gives SIGNOFF PASS, 27 checks passed: setup +10.0 ps at SS,
+  hold +8.0 ps at FF; scan shift IR 0.20% at 6.69 mW (run record "Tile
+  rebuilt by make", fourth rebuild). Earlier rebuilds at 40189f6 and
+  7f5ff94 repeated every recorded figure, and one at 1cc632b reproduced
+  the signed-off tile of a87ce15 to the byte. The make build of the top
+  below used the tile of 40189f6; the next top build uses this one.
 - **Top: built by make from synthesis, not signed off; IR drop is
   sign-off's one open item.** Commits 8a97567 and 5743131 (run record "Top built
   by make from synthesis"; `build/tsu`): after the machine was replaced,
@@ -217,8 +220,8 @@ is recorded in `runs/`, and each figure below names its run and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, tile | >= 0, 1.0 GHz | +13.6 ps (sign-off) | Tile rebuilt by make, 40189f6 |
-| hold at SS, TT and FF, tile | >= 0 | +7.2 ps at FF (sign-off) | Tile rebuilt by make, 40189f6 |
+| setup at SS, tile | >= 0, 1.0 GHz | +10.0 ps (sign-off) | Tile rebuilt by make (fourth rebuild), e380c29 |
+| hold at SS, TT and FF, tile | >= 0 | +8.0 ps at FF (sign-off) | Tile rebuilt by make (fourth rebuild), e380c29 |
 | placed setup at SS, top | within 5% of the period | -4.7 ps, one endpoint | Top placement on the fixed RTL (trial E), 863f10f |
 | setup and hold, top | >= 0 in every mode | make build, third last round: setup +7.9 ps at SS, hold +5.1 ps at FF, every mode and corner (sign-off); second round: hold -21.3 ps at FF in the test modes; flat, second round: hold -7.7 ps at FF in func, -20.0 ps at FF in shift and capture (own check) | Top built by make from synthesis, 5743131 |
 | throughput | >= 500 nodes per ray per 1,000 cycles | 533.6 (3,735.2 per 1,000 cycles, 7 rays) | bench, 24826bd |
@@ -228,7 +231,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | tile utilization | 54% | 54.12% at the floorplan | Tile sign-off after the ECO, a87ce15 |
 | tile outline | square to 1.2:1 | 89.802 x 89.640 um | Tile sign-off after the ECO, a87ce15 |
 | SLVT share | <= 25% per level | tile 0%; top 0% at synthesis | Tile sign-off after the ECO, a87ce15 |
-| hold buffers | < 8% of cell area | tile 4.15% (own check on the rebuilt tile); top 15.11% on the make build's second round (own check), 18.35% on run G, 18.39% on run F, 18.11% on the pin buffer trial | Tile rebuilt by make, 40189f6; Top built by make from synthesis, 8a97567 |
+| hold buffers | < 8% of cell area | tile 4.23% (own check on the fourth rebuild); top 15.11% on the make build's second round (own check), 18.35% on run G, 18.39% on run F, 18.11% on the pin buffer trial | Tile rebuilt by make (fourth rebuild), e380c29; Top built by make from synthesis, 8a97567 |
 | clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top, own flat timing: make build `clk` 114.8 ps at SS; run G `clk` 101.0 ps at SS and 78.2 ps at FF, phase 0 95.4 ps at SS in shift and capture, the other phases 47.2 to 80.1 ps | Tile sign-off after the ECO, a87ce15; Top built by make from synthesis, 8a97567; Top ECO, last rounds (run G), 3632c42 |
 | boundary offset | tile 0 to 25 ps before the top | make build: 4.3 to 31.5 ps at SS in func (columns 1 and 3 over, own flat timing), 1.8 to 26.3 ps (flow's final timing); run G: 10.7 to 24.4 ps in func and capture at SS and FF, and 26.0 ps for column 3 in capture at FF (own flat timing); run F: 8.2 to 22.6 ps (own flat timing); earlier attempts in their run records | Top built by make from synthesis, 8a97567; Top ECO, second round (run F), b8f0770; Top ECO, last rounds (run G), 3632c42 |
 | clock-pin slew at TT | <= 60 ps | tile 49.8 ps, sign-off clocks check passes; top 35.2 ps on the make build (36.6 ps on run G), sign-off clocks check passes | Tile rebuilt by make, 40189f6; Top built by make from synthesis, 8a97567 |
@@ -248,7 +251,7 @@ Murphi models need the Debian package `rumur`.
 
 | command | what it does | time (6 threads) |
 |---|---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 11.4 min (clean checkout of commit 7f5ff94, environment emptied but for `PATH`, empty HOME, `SIGNOFF_JOBS=8`, beside the tile's make build at 6 threads): 4 passed, 0 failed; 22.2 min on 5743131 at `SIGNOFF_JOBS=4` beside a top route and the flat timing check; 10.0 min on 3109a98 at `SIGNOFF_JOBS=12`; 9.5 min on 33fd352, machine otherwise idle; 9.9 min on d3a99f4; 20.8 min on a clean checkout of adb57af at `SIGNOFF_JOBS=3` beside two top routes |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 16.0 min (clean checkout of commit e380c29, environment emptied but for `PATH`, empty HOME, `SIGNOFF_JOBS=6`, beside the tile's make build and a stray top sign-off): 4 passed, 0 failed; 11.4 min on 7f5ff94 (`SIGNOFF_JOBS=8`, beside the tile's make build at 6 threads); 22.2 min on 5743131 at `SIGNOFF_JOBS=4` beside a top route and the flat timing check; 10.0 min on 3109a98 at `SIGNOFF_JOBS=12`; 9.5 min on 33fd352, machine otherwise idle; 9.9 min on d3a99f4; 20.8 min on a clean checkout of adb57af at `SIGNOFF_JOBS=3` beside two top routes |
 | `make tile-place` | tile synthesis to a placed, scan-stitched database | 4 min |
 | `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 46 min from synthesis (commit 40189f6), 31 of them in routing |
 | `make top-place`, `make top-grt` | top synthesis, floorplan, grid, placement, global route | 5 min at 8 threads to the placed top (commit 9f2c10e); the placement global route 3.5 min at 4 |
@@ -256,7 +259,7 @@ Murphi models need the Debian package `rumur`.
 | `make top-eco` | the timing ECO on the routed top: in func a session for slew and clock net splits (none with `TOP_ECO_CLOCK_SPLITS=0`), one for the boundary offsets and one for setup and hold, then one per test mode and corner, then a last func session for slew and hold that routes every edit and keeps untouched clock wires; then the last rounds (`flow/tsu/eco_fix.tcl`): slew and setup at SS, hold at FF in each mode, by explicit edits timed on the extraction, and a route of the touched nets alone, three rounds by default (`TOP_ROUTED=9_fix2` stops after two, run H's recipe, and `9_fix` after one) | see `make top-gds`; the third round has been run by hand only |
 | `make handoff` | every hand-off view of both levels and their manifest, from the final databases | 5 min at 2 threads |
 | `make model` | the Murphi protocol models | 10 min |
-| `make signoff` | every level to GDS, `signoff run` and the scan-shift IR configuration on each, the chain summaries, then the project's own checks | hours; the tile's `signoff run` took 19.4 min at `-j 6` (1.6d), the top's 27 min on 12 cores on the first pass |
+| `make signoff` | every level to GDS, `signoff run` and the scan-shift IR configuration on each (the tile's beside the top's build, the top's scan-shift IR beside the own checks), the chain summaries, then the project's own checks; it goes on after a failed sign-off and fails at its end; `SIGNOFF_ARGS=--record` records a closing run | about 6 hours at `NUM_CORES=6 TOP_CORES=8 TOP_ROUTE_CORES=14` by the stage times of the make build (not yet run whole); the tile's `signoff run` took 19.4 min at `-j 6` (1.6d), the top's 27 min on 12 cores on the first pass |
 
 Every stage saves a database under `build/` and reruns only when the content
 of its inputs changes. Make `build/` a link to a scratch disk if you like.
