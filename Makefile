@@ -74,7 +74,7 @@ define tile_stage
 	@echo "stage $(1): $(2)"
 	@start=$$(date +%s); \
 	try=1; \
-	until $(TILE_ENV) $(OPENROAD) $(2) 2>&1 | tee $(TILE)/logs/$(1).log | \
+	until ROUTE_TRY=$$try $(TILE_ENV) $(OPENROAD) $(2) 2>&1 | tee $(TILE)/logs/$(1).log | \
 		{ grep --line-buffered -E '^(step|check|\[ERROR|Error)' || true; }; do \
 		if [ $$try -ge 3 ] || ! grep -q 'access_nets for the next try' $(TILE)/logs/$(1).log; then exit 1; fi; \
 		cp $(TILE)/logs/$(1).log $(TILE)/logs/$(1).try$$try.log; try=$$((try + 1)); \
@@ -310,32 +310,14 @@ include flow/handoff.mk
 # scan shift on each (the configurations that replace the functional
 # workload by the shift bench), then the project's own checks
 .PHONY: signoff
-# The tile's sign-off runs beside the top's build, which takes its views
-# only, and the top's scan-shift IR drop beside the own checks; the target
-# goes on after a failed sign-off and fails at the end. SIGNOFF_ARGS=--record
-# records the figures of a closing run.
+# The tile's sign-off runs beside the top's build and the top's scan-shift
+# IR drop beside the own checks (scripts/signoff.sh, which calls make for
+# the top, so that make -n does not start it); the target goes on after a
+# failed sign-off and fails at its end. SIGNOFF_ARGS=--record records the
+# figures of a closing run.
 SIGNOFF_ARGS ?=
 signoff: tile-gds tile-views
-	@mkdir -p build/signoff
-	@echo "signoff: tile sign-off beside the top's build, log build/signoff/tsu_tile.log"
-	@status=0; \
-	{ signoff run signoff/tsu_tile.toml --out build/signoff/tsu_tile $(SIGNOFF_ARGS) && \
-	  signoff run signoff/tsu_tile_shift_ir.toml --only bench,power,ir --out build/signoff/tsu_tile_shift_ir; \
-	} > build/signoff/tsu_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) --no-print-directory top-gds && top=0 || top=1; \
-	wait $$tile && tile_status=0 || tile_status=1; \
-	grep -E '^SIGNOFF' build/signoff/tsu_tile.log || true; \
-	if [ $$tile_status -ne 0 ]; then echo "signoff: the tile's sign-off failed, see build/signoff/tsu_tile.log"; status=1; fi; \
-	if [ $$top -ne 0 ]; then echo "signoff: the top's build failed"; exit 1; fi; \
-	$(MAKE) --no-print-directory own-chain-summaries || status=1; \
-	signoff run signoff/tsu.toml --out build/signoff/tsu $(SIGNOFF_ARGS) || status=1; \
-	echo "signoff: the top's scan-shift IR drop beside the own checks, log build/signoff/tsu_shift_ir.log"; \
-	signoff run signoff/tsu_shift_ir.toml --only bench,power,ir --out build/signoff/tsu_shift_ir \
-		> build/signoff/tsu_shift_ir.log 2>&1 & ir=$$!; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	wait $$ir || status=1; \
-	grep -E '^SIGNOFF' build/signoff/tsu_shift_ir.log || true; \
-	exit $$status
+	scripts/signoff.sh $(SIGNOFF_ARGS)
 
 # ---------------------------------------------------------------------------
 # Protocol models and CI

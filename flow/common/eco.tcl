@@ -338,20 +338,34 @@ proc route_and_extract { name output corners } {
   # session started from the first one's partial wires and kept 31 shorts
   # on the tile.
   set access_list $build_dir/$output.access_nets
+  set block [ord::get_db_block]
+
+  # Start a stage's first try without the list of an earlier run
+  set try [expr { [info exists ::env(ROUTE_TRY)] ? $::env(ROUTE_TRY) : 1 }]
+  if { $try == 1 } {
+    file delete $access_list
+  }
   set access_nets {}
   if { [file exists $access_list] } {
     set file [open $access_list r]
     set access_nets [lsort -unique [split [string trim [read $file]]]]
     close $file
-    set block [ord::get_db_block]
-    foreach name $access_nets {
-      set net [$block findNet $name]
+    foreach net_name $access_nets {
+      set net [$block findNet $net_name]
       if { $net eq "NULL" } {
-        error "$access_list names $name, which is no net of this design"
+        error "$access_list names $net_name, which is no net of this design"
       }
       destroy_wires [list $net]
     }
     puts "step: wires of [llength $access_nets] nets taken out after an earlier route found no access point on them"
+  }
+
+  # Nets that reach the router with wires, the only ones a new try can change
+  set wired [dict create]
+  foreach net [$block getNets] {
+    if { [$net getWire] ne "NULL" } {
+      dict set wired [$net getName] 1
+    }
   }
   utl::teeStringBegin
   set failed [catch { detailed_route -output_drc $drc_report -output_maze $build_dir/reports/eco_${name}_maze.log \
@@ -359,21 +373,20 @@ proc route_and_extract { name output corners } {
   set log [utl::teeStringEnd]
   if { $failed } {
     if { [regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name] } {
-      set block [ord::get_db_block]
       set inst [$block findInst $inst_name]
       if { $inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL" } {
         set net_name [[[$inst findITerm $pin_name] getNet] getName]
-        set file [open $access_list a]
-        puts $file $net_name
-        close $file
-        error "detailed route: no access point at $inst_name/$pin_name; $net_name listed in $access_list for the next try"
+        if { [dict exists $wired $net_name] && $net_name ni $access_nets } {
+          set file [open $access_list a]
+          puts $file $net_name
+          close $file
+          error "detailed route: no access point at $inst_name/$pin_name; $net_name listed in $access_list for the next try"
+        }
+        error "detailed route: no access point at $inst_name/$pin_name, on $net_name, which had no wires to take out"
       }
     }
     error "detailed route: $message"
   }
-  # The list served this route; a later run of the stage on new inputs
-  # starts without it
-  file delete $access_list
   check_eco_route $drc_report $build_dir/reports/antenna_eco_$name.rpt
   check_supplies
   save_stage $output

@@ -400,5 +400,7 @@ proc fit_top_registers { margin_ps reload } {
     uplevel #0 $reload
     sta::worst_slack_cmd max
   }
-  puts "step: $removed lift buffers taken out after the window, $added put ahead of early registers"
+  set arrivals [lsort -real [lmap pin $registers { pin_arrival $pin slow }]]
+  puts [format "step: %d lift buffers taken out after the window, %d put ahead of early registers, top registers %.1f to %.1f ps" \
+    $removed $added [lindex $arrivals 0] [lindex $arrivals end]]
 }

@@ -567,7 +567,13 @@ set gated 0
 if { $fix_round >= 2 && $session ne "route" } {
   if { $session eq "slew" } {
     set worst [expr { 1e12 * [sta::worst_slack_scene [sta::find_scene slow] max] }]
-    set over [dict size [slew_misses 320.0]]
+    # Clock nets are left to the clock checks, as in the edits below
+    set over 0
+    dict for {net_name entry} [slew_misses 320.0] {
+      if { [llength [get_pins -of_objects [lindex $entry 0] -filter "is_clock==1"]] == 0 } {
+        incr over
+      }
+    }
     set gated [expr { $worst >= 0.0 && $over == 0 }]
     puts [format "step: round %d: setup %.1f ps at SS, %d nets over the 320 ps slew limit%s" \
       $fix_round $worst $over [expr { $gated ? ", no edits" : "" }]]

@@ -26,7 +26,7 @@ define top_stage
 	@echo "stage tsu $(1): $(2)"
 	@start=$$(date +%s); \
 	try=1; \
-	until $(TOP_ENV) openroad -exit -no_init -threads $(TOP_CORES) $(2) 2>&1 | tee $(TOP)/logs/$(1).log | \
+	until ROUTE_TRY=$$try $(TOP_ENV) openroad -exit -no_init -threads $(TOP_CORES) $(2) 2>&1 | tee $(TOP)/logs/$(1).log | \
 		{ grep --line-buffered -E '^(step|check|\[ERROR|Error)' || true; }; do \
 		if [ $$try -ge 3 ] || ! grep -q 'access_nets for the next try' $(TOP)/logs/$(1).log; then exit 1; fi; \
 		cp $(TOP)/logs/$(1).log $(TOP)/logs/$(1).try$$try.log; try=$$((try + 1)); \

@@ -36,6 +36,11 @@ estimate_parasitics -placement
 puts "step: repair hold from the clk tree to the ring tree, ring_clk 25 ps late"
 report_corner_slack {slow fast}
 repair_timing -hold -hold_margin 8 -max_buffer_percent 1 -verbose
+
+# Back to the sign-off constraints for the report
+set_clock_latency -source -late -clock scan_clk 0 [get_ports ring_clk]
+unset_path_exceptions -hold -from [all_inputs -no_clocks]
+unset_path_exceptions -hold -to [all_outputs]
 detailed_placement
 check_placement -verbose
 global_connect
