@@ -456,3 +456,123 @@ proc register_groups { pins } {
   }
   return $result
 }
+
+# Move clock cells that sit beyond a row's last rail stack of a supply net
+# by more than reach_um back within it: they switch every cycle, and such a
+# rail is fed from one side only. On the make build from synthesis a BUFx12 of the tree
+# and a BUFx8 split buffer stood at the far end of a column channel's row,
+# 8.5 um from the one stack pair, and sign-off read 11.5 mV of drop in that
+# rail alone, 2.01% of VSS in all (limit 1.9). Held cells stay where they
+# are; detailed placement legalizes the moved ones afterwards.
+proc keep_near_rail_stacks { insts reach_um } {
+  set block [ord::get_db_block]
+  set straps [dict create VDD {} VSS {}]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] && [[$box getTechLayer] getName] eq "M7" } {
+          dict lappend straps $net [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [[$row getSite] getWidth]]
+  }
+  set reach [ord::microns_to_dbu $reach_um]
+  set moved 0
+  foreach inst $insts {
+    if { [$inst getPlacementStatus] ni {PLACED} } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set centre [expr { $x + $width / 2 }]
+    set found ""
+    foreach row $rows {
+      lassign $row rx0 rx1 ry0 ry1 site
+      if { $y >= $ry0 && $y < $ry1 && $centre >= $rx0 && $centre <= $rx1 } {
+        set found $row
+        break
+      }
+    }
+    if { $found eq "" } {
+      continue
+    }
+    lassign $found rx0 rx1 ry0 ry1 site
+    # Stacks of each net in this row. Between two stacks of a net the rail
+    # is fed from both sides; beyond the last one only from one.
+    set pairs {}
+    set far 0
+    foreach net {VDD VSS} {
+      set centres {}
+      foreach strap [dict get $straps $net] {
+        lassign $strap sx0 sx1 sy0 sy1
+        if { $sx1 > $rx0 && $sx0 < $rx1 && $sy1 > $ry0 && $sy0 < $ry1 } {
+          set c [expr { ($sx0 + $sx1) / 2 }]
+          lappend pairs [list $net $c]
+          lappend centres $c
+        }
+      }
+      if { [llength $centres] == 0 } {
+        set far -1
+        break
+      }
+      set centres [lsort -integer $centres]
+      set outside [expr { max([lindex $centres 0] - $centre, $centre - [lindex $centres end], 0) }]
+      set far [expr { max($far, $outside) }]
+    }
+    if { $far <= $reach } {
+      continue
+    }
+    # Nearest point within reach of a stack of both nets: beside the VDD
+    # stack whose VSS partner is nearest, on the cell's side
+    set best ""
+    foreach pair $pairs {
+      lassign $pair net c
+      if { $net ne "VDD" } {
+        continue
+      }
+      foreach other $pairs {
+        lassign $other other_net d
+        if { $other_net ne "VSS" || abs($d - $c) > $reach } {
+          continue
+        }
+        set middle [expr { ($c + $d) / 2 }]
+        set side [expr { $centre > $middle ? 1 : -1 }]
+        set target [expr { $middle + $side * ($reach - abs($d - $c) / 2 - $site) }]
+        if { $best eq "" || abs($target - $centre) < abs($best - $centre) } {
+          set best $target
+        }
+      }
+    }
+    if { $best eq "" } {
+      continue
+    }
+    set best [expr { max($rx0 + $width / 2, min($rx1 - $width / 2, $best)) }]
+    set new_x [expr { $rx0 + round(($best - $width / 2 - $rx0) / double($site)) * $site }]
+    $inst setLocation $new_x $y
+    incr moved
+  }
+  puts "step: $moved clock cells moved to within $reach_um um of a row's last rail stack"
+  return $moved
+}
+
+# Clock buffers, inverters and gates that drive clock nets
+proc clock_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}

@@ -340,6 +340,9 @@ balance_branches
 # the columns' tile pins ended up 46 ps apart.
 mark_trunk_clock_nets
 
+# Keep clock cells off the far ends of rows fed from one side
+keep_near_rail_stacks [clock_cells] 4.0
+
 # Legalize the new buffers and report the tree
 detailed_placement
 check_placement -verbose

@@ -476,6 +476,13 @@ if { $split_session } {
   }
   if { $clock_splits } {
     split_slow_clock_nets $clock_slew_target
+    set splits {}
+    foreach inst [$block getInsts] {
+      if { [string match clkbuf_split_* [$inst getName]] } {
+        lappend splits $inst
+      }
+    }
+    keep_near_rail_stacks $splits 4.0
   } else {
     puts "step: clock nets left as routed (TOP_ECO_CLOCK_SPLITS=0)"
   }

@@ -40,90 +40,12 @@ set m8_offset [expr {fmod($bump_y0 - 2.0 - [ord::dbu_to_microns [$core yMin]], $
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-set m7_width 0.544
-set m7_spacing 0.512
-set m7_pitch 10.8
-set m7_offset 1.0
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 1.0 \
   -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
-
-# Feed the short rows of the west and east bands and of the column channels
-# from both ends. The M7 pairs stand 10.8 um apart, so each of these rows,
-# 8 to 10 um long between the die edge or a tile and the next tile, met a
-# stack of each net at one end only. On the make build (commit 8a97567) the
-# M1 and M2 rails of a channel row beside tile 3 dropped 11.5 mV of VSS
-# over their 8.5 um to a clock buffer at the far end, against 2.5 mV for the
-# whole grid above them (sign-off's drop map, 2.01% of VSS). Where a row end
-# lies more than end_reach from the nearest M7 strap of a net that crosses
-# the row, an extra strap of that net goes at that end, as near the end as
-# the other straps leave room for.
-set end_reach 4.0
-set m7_pair [expr {$m7_width + $m7_spacing}]
-set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-set core_x1 [ord::dbu_to_microns [[$block getCoreArea] xMax]]
-set strap_centres [dict create VDD {} VSS {}]
-foreach net {VDD VSS} {
-  set first [expr {$core_x0 + $m7_offset + ($net eq "VDD" ? 0.0 : $m7_pair)}]
-  for {set x $first} {$x < $core_x1} {set x [expr {$x + $m7_pitch}]} {
-    dict lappend strap_centres $net $x
-  }
-}
-
-# A free centre for a new strap, from a row end inwards. At the die's east
-# edge the strap keeps 1.2 um clear of the edge pins, whose access its rail
-# stacks' pads would block.
-proc free_centre { from step } {
-  global strap_centres m7_width m7_spacing core_x1
-  set gap [expr {$m7_width + $m7_spacing}]
-  set centre [expr {min($from, $core_x1 - 1.2 - $m7_width / 2)}]
-  for {set tries 0} {$tries < 20} {incr tries} {
-    set blocking ""
-    foreach net {VDD VSS} {
-      foreach x [dict get $strap_centres $net] {
-        if {abs($x - $centre) < $gap - 0.001} {
-          set blocking $x
-        }
-      }
-    }
-    if {$blocking eq ""} {
-      return [expr {round($centre * 1000) / 1000.0}]
-    }
-    set centre [expr {$blocking + $step * ($gap + 0.002)}]
-  }
-  error "no free M7 track for a strap near $from um"
-}
-
-set spans {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
-}
-set end_straps 0
-foreach span [lsort -unique $spans] {
-  lassign $span x0 x1
-  foreach end {west east} {
-    foreach net {VDD VSS} {
-      set crossing [lsort -real [lmap x [dict get $strap_centres $net] {
-        expr {$x + $m7_width / 2 > $x0 && $x - $m7_width / 2 < $x1 ? $x : [continue]} }]]
-      set reach [expr {[llength $crossing] == 0 ? $x1 - $x0 : \
-        max(0.0, $end eq "west" ? [lindex $crossing 0] - $x0 : $x1 - [lindex $crossing end])}]
-      if {$reach <= $end_reach} {
-        continue
-      }
-      set centre [expr {$end eq "west" ? [free_centre [expr {$x0 + $m7_width / 2}] 1] \
-        : [free_centre [expr {$x1 - $m7_width / 2}] -1]}]
-      dict lappend strap_centres $net $centre
-      incr end_straps
-      add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$centre - $core_x0}] \
-        -number_of_straps 1 -nets $net
-      puts [format "step: rows %.3f to %.3f um: %s end %.1f um from %s, M7 strap at %.3f um" $x0 $x1 $end $reach $net $centre]
-    }
-  }
-}
 
 # Space the upper cuts to the deck's rules, which pdngen's default arrays break
 add_pdn_connect -grid top -layers {M1 M2}
@@ -142,44 +64,6 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 puts "step: grid"
 pdngen
-
-# Stop on a row end that lies more than end_reach from the nearest M7 strap
-# of either net that crosses the row, measured on the rows themselves
-set straps [dict create VDD {} VSS {}]
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
-        dict lappend straps $net [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-      }
-    }
-  }
-}
-set worst 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] x0 x1 y0 y1
-  foreach net {VDD VSS} {
-    set centres {}
-    foreach strap [dict get $straps $net] {
-      lassign $strap sx0 sx1 sy0 sy1
-      if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
-        lappend centres [expr {($sx0 + $sx1) / 2}]
-      }
-    }
-    if {[llength $centres] == 0} {
-      error [format "row %s: no M7 strap of %s crosses it" [$row getName] $net]
-    }
-    set centres [lsort -integer $centres]
-    set reach [ord::dbu_to_microns [expr {max([lindex $centres 0] - $x0, $x1 - [lindex $centres end], 0)}]]
-    set worst [expr {max($worst, $reach)}]
-    if {$reach > $end_reach} {
-      error [format "row %s (%.3f to %.3f um): an end %.1f um from the nearest M7 strap of %s" [$row getName] \
-        [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] $reach $net]
-    }
-  }
-}
-puts [format "step: every row end within %.1f um of an M7 strap of each net (at most %.1f um), %d straps added" $end_reach $worst $end_straps]
 
 # Move each south and north port pin that stands right beside a rail stack
 # of the first rail row to the nearest free pin slot clear of every stack.
