@@ -47,6 +47,8 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top built by make`_                   top     sign-off    +8.6      --        -21.3 FF   0         0      5,318
 `Top built by make`_                   top     route       +7.9      0.0       -26.6      0         0      5,319
 `Top built by make`_                   top     sign-off    +7.9      --        +5.1 FF    0         0      5,319
+`Top closing-run preparation`_         top     global rt   -225.9    -18,145   -37.5 FF   1,178     --     --
+`Top closing-run preparation`_         top     global rt   -37.8     -1,258    -110.3 FF  0         --     5,229
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst
@@ -75,3 +77,4 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 .. _Top ECO, last rounds: top_eco_last_round.rst
 .. _Top clock tree, pin buffers: top_clock_pinbuf.rst
 .. _Top built by make: top_make_build.rst
+.. _Top closing-run preparation: top_closing_preparation.rst

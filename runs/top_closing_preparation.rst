@@ -1,0 +1,165 @@
+Top closing-run preparation
+===========================
+
+The make build from synthesis (run record "Top built by make from
+synthesis") left three classes open: IR drop on VSS at sign-off, hold seen
+only in flat timing, and the skew and boundary offsets of flat timing. A
+closing ``make signoff`` also has to fit in one working day. This record
+covers the changes for all four and the runs that judged them, on the
+make build's databases and on a rehearsal of the top in ``build/tsu_r``.
+
+IR drop at a channel row's far end
+----------------------------------
+
+Sign-off's drop map of the make build (``build/signoff/tsu/ir``) shows
+the VSS rail of the row at y = 154.71 µm in the channel between tiles 1
+and 3 rising from 2.5 mV at its west end, where the channel's only M7 pair
+stands (VDD 98.2 µm, VSS 99.256 µm), to 14.0 mV at its east end, 8.5 µm
+away, where the tree buffer ``clkbuf_3_4__f_top_clk_column1_regs`` (BUFx12)
+and the ECO's split buffer ``clkbuf_split_11`` (BUFx8) stand side by side.
+The grid above the rows accounts for 2.5 mV; the M1 and M2 rail for 11.5.
+Every short row of the bands and column channels has a stack of each rail
+at one end only, since the M7 pairs are 10.8 µm apart and the rows 8 to
+10 µm long.
+
+Extra M7 straps at the row ends (commits 504d739 and 378112f, twelve
+straps with every row end within 3.2 µm) were tried on the rehearsal. Its
+global route overflowed::
+
+   M4   663913   211249   31.82%   3 / 0 / 186
+   M5   801143   156650   19.55%   0 / 4 / 158
+   M6   850983   122444   14.39%   3 / 1 / 306
+   M7  1640188   181143   11.04%   1 / 3 / 528
+   Total                           7 / 8 / 1178
+
+against none on the make build, with setup at SS -225.9 ps (TNS
+-18,145 ps) against -105.2 ps. The straps' rail stacks put pads on M3 to
+M6 at every row they cross, in the channels that carry the tiles' wires.
+The run was stopped there and the grid went back to d0a6fd7's (commit
+061aaa2). In its place the tree stage and the ECO's clock splits keep
+every clock buffer, inverter and gate that lies beyond a row's last stack
+of a rail within 4 µm of that stack: on the make build's tree that moves
+94 of 2,429 clock cells. Its effect on the drop is not yet measured; the
+closing run's sign-off judges it.
+
+Hold inside the tiles, seen only flat
+-------------------------------------
+
+In ``shift`` and ``capture`` at FF flat timing found -20.0 ps inside every
+tile on ``u_ring_slave/node_count_copy``, launched from the tile's ``clk``
+tree and captured 34 ps later on its ``ring_clk`` tree (+10.8 ps in the
+tile alone). The tile's flow now keeps 25 ps more on those paths (run
+record "Tile rebuilt by make", fourth rebuild, which also records the first
+try in the constraints). A probe of flat timing with the make-built top's
+netlist and the rebuilt tile's:
+
+=============  ==================  ==================
+mode, corner   hold, old tile      hold, rebuilt tile
+=============  ==================  ==================
+shift, FF      -20.0 ps            +3.5 ps
+capture, FF    -20.0 ps            -0.7 ps
+func, FF       -7.6 ps             -8.4 ps
+=============  ==================  ==================
+
+The ``capture`` miss left is a tile-to-top request path, and the ``func``
+misses are the east-edge ``fill_data`` inputs into the fill link end, whose
+budget counts from a tile register in flat timing: the top's last rounds
+had timed both against the old tile's views.
+
+Skew and offsets
+----------------
+
+On the make build's flat timing at SS the ``clk`` registers spread from
+553.5 to 668.4 ps, and both ends are the top's: the fill link end's 496
+registers (mean 659.6 ps), behind two of the tree stage's lift buffers,
+came last, and some spill link relays first. The tiles' registers spread
+from 565.0 to 650.5 ps. Of the tree stage's 1,409 lift buffers, 767 drive
+other lifts, and 141 drive registers later than 645 ps. The ECO's clock
+session now keeps the top's registers inside the tiles' window (commit
+8450cc0). On the make build's split result, timed as the next session
+times it::
+
+   step: tile registers 521.4 to 614.7 ps at SS, top registers kept within 524.4 to 611.7 ps
+   step: round 0: top registers 515.5 to 641.0 ps, 727 late, 124 early
+   step: round 1: top registers 519.6 to 623.1 ps, 44 late, 5 early
+   step: round 2: top registers 539.6 to 612.3 ps, 26 late, 0 early
+
+112 lift buffers came out and 22 went in, and the offsets set again
+afterwards were 4.0 to 19.3 ps at SS and 8.3 to 16.4 ps at FF. The routed
+effect is not yet measured.
+
+Time of a closing run
+---------------------
+
+Each detailed route of the top takes about 50 minutes however few nets
+change (the third last round's route of 18 nets: 26 minutes for the first
+pass and 23 for the second over the whole die). The last rounds after the
+first now edit only where their base misses a limit (commit b5e38bd); on
+the make build's second round the third round's slew session found setup
++8.6 ps and no data net over 320 ps, and made no edits. ``make signoff``
+runs the tile's sign-off beside the top's build and the top's scan-shift
+IR drop beside the own checks (``scripts/signoff.sh``). By the make
+build's stage times a closing run then takes about 5.9 hours at
+``NUM_CORES=6 TOP_CORES=8 TOP_ROUTE_CORES=14``.
+
+An ECO route can stop on a pin without an access point (DRT-1231). The
+tile's ECO met it on ``scan_en`` beside new hold cells; the stage now lists
+such a net and make runs it again with that net's wires out, which routed
+clean. A top route takes out every signal net's wires before it routes, so
+there such a stop fails at once.
+
+Rehearsal
+---------
+
+``make top-gds TOP=build/tsu_r NUM_CORES=6 TOP_CORES=8
+TOP_ROUTE_CORES=14`` with the rebuilt tile's views (make told to take the
+tile's files as they are, since the tile's stamps had moved with its
+report lines and the router's retry, which leave its database as it
+was), from the grid stage on after the straps were taken out.
+
+The stages up to global route, against the make build's (which had the
+tile of 40189f6 and no clock cell rule):
+
+=================================  ==========================  ==========================
+figure                             rehearsal                   make build
+=================================  ==========================  ==========================
+setup at SS, placed                +3.2 ps                     +4.5 ps
+clock cells moved to the stacks    101                         --
+tree: offsets                      8.3 to 23.0 ps              7.9 to 25.0 ps
+tree: ``clk`` skew, SS and FF      71.9 and 54.6 ps            78.2 and 60.0 ps
+tree: setup at SS, hold at FF      -62.3 ps, -41.7 ps          -90.2 ps, -41.2 ps
+hold buffers after test-mode hold  7,311 (14.25%)              7,239 (14.13%)
+global route overflow              0                           0
+global route: setup at SS          -37.8 ps (TNS -1,258 ps)    -105.2 ps (TNS -6,944 ps)
+global route: hold at SS and FF    -95.3 and -110.3 ps         -9.7 and -20.3 ps
+global route: offsets              9.9 to 48.6 ps              11.8 to 33.5 ps
+=================================  ==========================  ==========================
+
+The hold miss at global route is one clock net. On global-route
+parasitics the worst path at FF ends at ``u_request_merge/retire_valid``,
+whose clock runs from ``clkbuf_3_5__f_top_clk_column2_regs`` in the
+middle channel (297.2, 105.8 µm) over 141 µm to the repair's wire buffer
+``wire10986`` in channel 2 (205.5, 155.3 µm), which the global route times
+at 177.8 ps; the same database on placement estimates meets hold at FF
+(+8.0 ps). A net that drives no register is kept on M6 and M7. Why the
+global route makes this net so much slower than the make build's tree
+did was not found in this session. The detailed route and the ECO, which
+time the routed wires, were running when this record was written.
+
+Not run
+-------
+
+The rehearsal does not reach the ECO, the last rounds or sign-off in this
+session, so the register window, the clock cell rule's effect on the drop,
+and the rounds' gate on a routed top are judged first by the closing run.
+The design review of the requirements was not repeated for these changes,
+which keep the clock structure and the grid of the reviewed plan. A
+review of the changes' code against the requirements found the
+access-net list overwriting the session's name, the
+first strap placement's reach measured from the tiles rather than the
+rows, and a make target that ``make -n`` would run (all mended in
+378112f). That last one ran once: a dry run started the tile's and the
+top's sign-off on the make build, which emptied ``build/signoff/tsu`` and
+exported the same layout and parasitics again before it was stopped. The
+make build's recorded figures stand in its run record and
+``runs/signoff.csv``.

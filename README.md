@@ -138,16 +138,32 @@ is recorded in `runs/`, and each figure below names its run and commit.
   hold from -100.6 to -28.7 ps at FF before its own route, which was not
   run to the end (run record "Top route, third structure").
 - **Open at the top** (make build, `signoff/pending`): IR drop 2.01% on
-  VSS at one clock split buffer; flat timing's `clk` skew 114.8 ps at SS
-  and the offsets of columns 1 and 3 (run H, by hand with a second ECO
-  round: 102.0 ps and 25.0 ps), and hold misses seen only flat (inside
-  the tiles in the test modes, and -7.7 ps at FF in `func`); hold
-  buffers 15.11% of the top's cell area (limit under 8%), of which the
-  3,072 node bus inputs' hold cells alone are about 5.8%; tile inputs
-  over 320 ps at SS, which no check counts (666 on run G). The make run
-  was started in steps, with two code changes on the way, and its third
-  last round ran by hand (run record), so the closing `make signoff`
-  from a clean checkout is still to be run.
+  VSS at two clock buffers at a channel row's far end; flat timing's `clk`
+  skew 114.8 ps at SS and the offsets of columns 1 and 3 (run H, by hand
+  with a second ECO round: 102.0 ps and 25.0 ps), and hold misses seen
+  only flat (inside the tiles in the test modes, and -7.7 ps at FF in
+  `func` on the east-edge fill inputs); hold buffers 15.11% of the top's
+  cell area (limit under 8%), of which the 3,072 node bus inputs' hold
+  cells alone are about 5.8%; tile inputs over 320 ps at SS, which no
+  check counts (666 on run G). The closing `make signoff` from a clean
+  checkout is still to be run.
+- **Top: closing-run recipe, not yet built whole.** Commits def12f2 to
+  061aaa2 (run record "Top closing-run preparation"): the tree stage and
+  the ECO's clock splits keep clock cells within 4 µm of a row's last
+  rail stack (extra M7 straps at the row ends were tried and overflowed
+  global route by 1,178); the ECO's clock session keeps the top's
+  registers inside the tiles' register window at SS (on the make build's
+  split result 515.5 to 641.0 ps became 539.6 to 612.3 ps in the
+  session's timing, tiles 521.4 to 614.7 ps); the tile keeps 25 ps more
+  hold from its `clk` tree to its `ring_clk` tree in the test modes (flat
+  `shift` hold at FF -20.0 to +3.5 ps with the rebuilt tile in the make
+  build); the last rounds after the first edit only where a limit is
+  missed; an ECO route that stops on a pin without access point runs
+  again with that net's wires out; `make signoff` overlaps the tile's
+  sign-off and the top's scan-shift IR with other work (about 5.9 hours by
+  the make build's stage times). A rehearsal of the top from the grid
+  stage with the rebuilt tile ran in `build/tsu_r`; its figures are in
+  the run record.
 - **Top: ECO in sessions, fifth attempt at the offsets, worse than the
   trial.** Commits cf9b7a2 to 983925d (run record "Top ECO in sessions,
   clock wires kept", on the trial's detailed route): the ECO found why the
@@ -251,7 +267,7 @@ Murphi models need the Debian package `rumur`.
 
 | command | what it does | time (6 threads) |
 |---|---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 16.0 min (clean checkout of commit e380c29, environment emptied but for `PATH`, empty HOME, `SIGNOFF_JOBS=6`, beside the tile's make build and a stray top sign-off): 4 passed, 0 failed; 11.4 min on 7f5ff94 (`SIGNOFF_JOBS=8`, beside the tile's make build at 6 threads); 22.2 min on 5743131 at `SIGNOFF_JOBS=4` beside a top route and the flat timing check; 10.0 min on 3109a98 at `SIGNOFF_JOBS=12`; 9.5 min on 33fd352, machine otherwise idle; 9.9 min on d3a99f4; 20.8 min on a clean checkout of adb57af at `SIGNOFF_JOBS=3` beside two top routes |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 11.8 min (clean checkout of commit 061aaa2, environment emptied but for `PATH`, empty HOME, `SIGNOFF_JOBS=6`, beside the top rehearsal's tree stage): 4 passed, 0 failed; 16.0 min on e380c29 beside the tile's make build and a stray top sign-off; 11.4 min on 7f5ff94 (`SIGNOFF_JOBS=8`, beside the tile's make build at 6 threads); 22.2 min on 5743131 at `SIGNOFF_JOBS=4` beside a top route and the flat timing check; 10.0 min on 3109a98 at `SIGNOFF_JOBS=12`; 9.5 min on 33fd352, machine otherwise idle; 9.9 min on d3a99f4; 20.8 min on a clean checkout of adb57af at `SIGNOFF_JOBS=3` beside two top routes |
 | `make tile-place` | tile synthesis to a placed, scan-stitched database | 4 min |
 | `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 46 min from synthesis (commit 40189f6), 31 of them in routing |
 | `make top-place`, `make top-grt` | top synthesis, floorplan, grid, placement, global route | 5 min at 8 threads to the placed top (commit 9f2c10e); the placement global route 3.5 min at 4 |
