@@ -458,12 +458,13 @@ proc register_groups { pins } {
 }
 
 # Move clock cells that sit beyond a row's last rail stack of a supply net
-# by more than reach_um back within it: they switch every cycle, and such a
-# rail is fed from one side only. On the make build from synthesis a BUFx12 of the tree
-# and a BUFx8 split buffer stood at the far end of a column channel's row,
-# 8.5 um from the one stack pair, and sign-off read 11.5 mV of drop in that
-# rail alone, 2.01% of VSS in all (limit 1.9). Held cells stay where they
-# are; detailed placement legalizes the moved ones afterwards.
+# by more than reach_um to a free place within reach of the stacks: they
+# switch every cycle, and such a rail is fed from one side only. On the
+# make build from synthesis a BUFx12 of the tree and a BUFx8 split buffer
+# stood at the far end of a column channel's row, 8.5 um from the one stack
+# pair, and sign-off read 11.5 mV of drop in that rail alone, 2.01% of VSS
+# in all (limit 1.9). A cell moves only to free sites of its own row, so
+# that no legalization displaces it or its neighbours; held cells stay.
 proc keep_near_rail_stacks { insts reach_um } {
   set block [ord::get_db_block]
   set straps [dict create VDD {} VSS {}]
@@ -481,10 +482,22 @@ proc keep_near_rail_stacks { insts reach_um } {
     set box [$row getBBox]
     lappend rows [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [[$row getSite] getWidth]]
   }
+
+  # Occupied spans of each row, by the row's y
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] getType] ne "CORE" } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+
   set reach [ord::microns_to_dbu $reach_um]
   set moved 0
+  set stuck 0
   foreach inst $insts {
-    if { [$inst getPlacementStatus] ni {PLACED} } {
+    if { [$inst getPlacementStatus] ne "PLACED" } {
       continue
     }
     lassign [$inst getLocation] x y
@@ -502,6 +515,7 @@ proc keep_near_rail_stacks { insts reach_um } {
       continue
     }
     lassign $found rx0 rx1 ry0 ry1 site
+
     # Stacks of each net in this row. Between two stacks of a net the rail
     # is fed from both sides; beyond the last one only from one.
     set pairs {}
@@ -527,8 +541,8 @@ proc keep_near_rail_stacks { insts reach_um } {
     if { $far <= $reach } {
       continue
     }
-    # Nearest point within reach of a stack of both nets: beside the VDD
-    # stack whose VSS partner is nearest, on the cell's side
+
+    # The span of centres within reach of a VDD and a VSS stack, nearest the cell
     set best ""
     foreach pair $pairs {
       lassign $pair net c
@@ -540,23 +554,63 @@ proc keep_near_rail_stacks { insts reach_um } {
         if { $other_net ne "VSS" || abs($d - $c) > $reach } {
           continue
         }
-        set middle [expr { ($c + $d) / 2 }]
-        set side [expr { $centre > $middle ? 1 : -1 }]
-        set target [expr { $middle + $side * ($reach - abs($d - $c) / 2 - $site) }]
-        if { $best eq "" || abs($target - $centre) < abs($best - $centre) } {
-          set best $target
+        set low [expr { max($c, $d) - $reach }]
+        set high [expr { min($c, $d) + $reach }]
+        set edge [expr { $centre > $high ? $high : $low }]
+        if { $best eq "" || abs($edge - $centre) < abs([lindex $best 0] - $centre) } {
+          set best [list $edge $low $high]
         }
       }
     }
     if { $best eq "" } {
       continue
     }
-    set best [expr { max($rx0 + $width / 2, min($rx1 - $width / 2, $best)) }]
-    set new_x [expr { $rx0 + round(($best - $width / 2 - $rx0) / double($site)) * $site }]
-    $inst setLocation $new_x $y
-    incr moved
+
+    # The free site nearest the cell's side of that span
+    lassign $best edge low high
+    set spans [dict get $occupied $y]
+    set first [expr { $rx0 + int(ceil(($low - $width / 2 - $rx0) / double($site))) * $site }]
+    set last [expr { $rx0 + int(floor(($high - $width / 2 - $rx0) / double($site))) * $site }]
+    set candidates {}
+    for {set new_x $first} {$new_x <= $last} {incr new_x $site} {
+      lappend candidates $new_x
+    }
+    if { $centre > $high } {
+      set candidates [lreverse $candidates]
+    }
+    set placed 0
+    foreach new_x $candidates {
+      if { $new_x < $rx0 || $new_x + $width > $rx1 } {
+        continue
+      }
+      set free 1
+      foreach span $spans {
+        lassign $span ox0 ox1 other
+        if { $other ne $inst && $ox1 > $new_x && $ox0 < $new_x + $width } {
+          set free 0
+          break
+        }
+      }
+      if { $free } {
+        $inst setLocation $new_x $y
+        set kept {}
+        foreach span $spans {
+          if { [lindex $span 2] ne $inst } {
+            lappend kept $span
+          }
+        }
+        lappend kept [list $new_x [expr { $new_x + $width }] $inst]
+        dict set occupied $y $kept
+        incr moved
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      incr stuck
+    }
   }
-  puts "step: $moved clock cells moved to within $reach_um um of a row's last rail stack"
+  puts "step: $moved clock cells moved to within $reach_um um of a row's last rail stack, $stuck found no free site there"
   return $moved
 }
 
