@@ -22,9 +22,10 @@ Every short row of the bands and column channels has a stack of each rail
 at one end only, since the M7 pairs are 10.8 µm apart and the rows 8 to
 10 µm long.
 
-Extra M7 straps at the row ends (commits 504d739 and 378112f, twelve
-straps with every row end within 3.2 µm) were tried on the rehearsal. Its
-global route overflowed::
+Extra M7 pairs at the row ends (commit 504d739, six pairs) were tried on
+the rehearsal; a corrected placement measured on the rows themselves
+(378112f, twelve straps, every row end within 3.2 µm) passed the grid
+stage but was not routed. The rehearsal's global route overflowed::
 
    M4   663913   211249   31.82%   3 / 0 / 186
    M5   801143   156650   19.55%   0 / 4 / 158
@@ -38,9 +39,9 @@ M6 at every row they cross, in the channels that carry the tiles' wires.
 The run was stopped there and the grid went back to d0a6fd7's (commit
 061aaa2). In its place the tree stage and the ECO's clock splits keep
 every clock buffer, inverter and gate that lies beyond a row's last stack
-of a rail within 4 µm of that stack: on the make build's tree that moves
-94 of 2,429 clock cells. Its effect on the drop is not yet measured; the
-closing run's sign-off judges it.
+of a rail within 4 µm of that stack, on free sites of its row only. Its
+effect on the drop is not yet measured; the closing run's sign-off judges
+it.
 
 Hold inside the tiles, seen only flat
 -------------------------------------
@@ -121,7 +122,7 @@ The stages up to global route, against the make build's (which had the
 tile of 40189f6 and no clock cell rule):
 
 =================================  ==========================  ==========================
-figure                             rehearsal                   make build
+figure                             rehearsal, first rule       make build
 =================================  ==========================  ==========================
 setup at SS, placed                +3.2 ps                     +4.5 ps
 clock cells moved to the stacks    101                         --
@@ -141,10 +142,16 @@ whose clock runs from ``clkbuf_3_5__f_top_clk_column2_regs`` in the
 middle channel (297.2, 105.8 µm) over 141 µm to the repair's wire buffer
 ``wire10986`` in channel 2 (205.5, 155.3 µm), which the global route times
 at 177.8 ps; the same database on placement estimates meets hold at FF
-(+8.0 ps). A net that drives no register is kept on M6 and M7. Why the
-global route makes this net so much slower than the make build's tree
-did was not found in this session. The detailed route and the ECO, which
-time the routed wires, were running when this record was written.
+(+8.0 ps). On the make build that buffer stood at (205.0, 153.4 µm),
+beside its load. The first version of the clock cell rule set cells on
+occupied sites and left them to the tree stage's legalization, which most
+likely pushed this buffer 141 µm away. The rule now moves a cell only to
+free sites of its own row (commit 25e4a6c; on the make build's tree 79
+cells move, 15 find no free site, the largest move 5.2 µm), and the
+rehearsal was stopped in its detailed route and started again from the
+tree stage.
+
+REHEARSAL_SECOND
 
 Not run
 -------

@@ -148,9 +148,9 @@ is recorded in `runs/`, and each figure below names its run and commit.
   check counts (666 on run G). The closing `make signoff` from a clean
   checkout is still to be run.
 - **Top: closing-run recipe, not yet built whole.** Commits def12f2 to
-  061aaa2 (run record "Top closing-run preparation"): the tree stage and
-  the ECO's clock splits keep clock cells within 4 µm of a row's last
-  rail stack (extra M7 straps at the row ends were tried and overflowed
+  25e4a6c (run record "Top closing-run preparation"): the tree stage and
+  the ECO's clock splits move clock cells beyond a row's last rail stack
+  to free sites within 4 µm of it (extra M7 straps at the row ends were tried and overflowed
   global route by 1,178); the ECO's clock session keeps the top's
   registers inside the tiles' register window at SS (on the make build's
   split result 515.5 to 641.0 ps became 539.6 to 612.3 ps in the
