@@ -486,7 +486,8 @@ proc keep_near_rail_stacks { insts reach_um } {
   # Occupied spans of each row, by the row's y
   set occupied [dict create]
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] getType] ne "CORE" } {
+    set type [[$inst getMaster] getType]
+    if { [$inst getPlacementStatus] eq "NONE" || !([string match CORE* $type] || [string match ENDCAP* $type]) } {
       continue
     }
     set box [$inst getBBox]
