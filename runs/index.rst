@@ -49,6 +49,7 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top built by make`_                   top     sign-off    +7.9      --        +5.1 FF    0         0      5,319
 `Top closing-run preparation`_         top     global rt   -225.9    -18,145   -37.5 FF   1,178     --     --
 `Top closing-run preparation`_         top     global rt   -37.8     -1,258    -110.3 FF  0         --     5,229
+`Top closing-run preparation`_         top     global rt   -155.5    -13,114   -27.2 FF   1,005     --     --
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst

@@ -37,7 +37,8 @@ against none on the make build, with setup at SS -225.9 ps (TNS
 -18,145 ps) against -105.2 ps. The straps' rail stacks put pads on M3 to
 M6 at every row they cross, in the channels that carry the tiles' wires.
 The run was stopped there and the grid went back to d0a6fd7's (commit
-061aaa2). In its place the tree stage and the ECO's clock splits keep
+061aaa2); the second rehearsal below overflowed without the straps too,
+so that step rests on the straps' cost in tracks, not on the overflow. In its place the tree stage and the ECO's clock splits keep
 every clock buffer, inverter and gate that lies beyond a row's last stack
 of a rail within 4 µm of that stack, on free sites of its row only. Its
 effect on the drop is not yet measured; the closing run's sign-off judges
@@ -151,7 +152,30 @@ cells move, 15 find no free site, the largest move 5.2 µm), and the
 rehearsal was stopped in its detailed route and started again from the
 tree stage.
 
-REHEARSAL_SECOND
+The second rehearsal, from the tree stage with the free-site rule (commit
+25e4a6c; the taps' occupancy of 1f95a16 came after it had started):
+
+=================================  ==========================  ==========================
+figure                             rehearsal, free-site rule   make build
+=================================  ==========================  ==========================
+clock cells moved to the stacks    89 (12 found no free site)  --
+tree: offsets                      8.2 to 23.0 ps              7.9 to 25.0 ps
+tree: ``clk`` skew, SS and FF      74.2 and 54.6 ps            78.2 and 60.0 ps
+tree: setup at SS, hold at FF      -60.5 ps, -41.7 ps          -90.2 ps, -41.2 ps
+global route overflow              1,005                       0
+global route: setup at SS          -155.5 ps (TNS -13,114 ps)  -105.2 ps (TNS -6,944 ps)
+global route: hold at SS and FF    -24.3 and -27.2 ps          -9.7 and -20.3 ps
+global route: offsets              8.1 to 46.4 ps              11.8 to 33.5 ps
+=================================  ==========================  ==========================
+
+Global route overflowed again, by 1,005 on the make build's grid (M4 210,
+M5 240, M6 362, M7 193), where the first rule's run had none. The three
+rehearsals differ from the make build in the tile's views as well, so the
+1,178 of the strap trial cannot be laid on the straps alone: on this tile
+the global route's overflow swings between runs whose placements differ
+by a few cells. The straps did take 38,356 of M7's 1,678,544 resources.
+The cause of the overflow was not found in this session, and the detailed
+route that followed was still running when this record was written.
 
 Not run
 -------

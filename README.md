@@ -148,10 +148,11 @@ is recorded in `runs/`, and each figure below names its run and commit.
   check counts (666 on run G). The closing `make signoff` from a clean
   checkout is still to be run.
 - **Top: closing-run recipe, not yet built whole.** Commits def12f2 to
-  25e4a6c (run record "Top closing-run preparation"): the tree stage and
+  1f95a16 (run record "Top closing-run preparation"): the tree stage and
   the ECO's clock splits move clock cells beyond a row's last rail stack
-  to free sites within 4 µm of it (extra M7 straps at the row ends were tried and overflowed
-  global route by 1,178); the ECO's clock session keeps the top's
+  to free sites within 4 µm of it (extra M7 straps at the row ends were
+  tried; that run's global route overflowed by 1,178, and a later one
+  without them by 1,005); the ECO's clock session keeps the top's
   registers inside the tiles' register window at SS (on the make build's
   split result 515.5 to 641.0 ps became 539.6 to 612.3 ps in the
   session's timing, tiles 521.4 to 614.7 ps); the tile keeps 25 ps more
@@ -161,9 +162,10 @@ is recorded in `runs/`, and each figure below names its run and commit.
   missed; an ECO route that stops on a pin without access point runs
   again with that net's wires out; `make signoff` overlaps the tile's
   sign-off and the top's scan-shift IR with other work (about 5.9 hours by
-  the make build's stage times). A rehearsal of the top from the grid
-  stage with the rebuilt tile ran in `build/tsu_r`; its figures are in
-  the run record.
+  the make build's stage times). A rehearsal of the top with the rebuilt
+  tile (`build/tsu_r`) reached global route with overflow 1,005 and setup
+  -155.5 ps at SS (make build: 0 and -105.2 ps); its cause was not found,
+  and its detailed route was running at the end of the session.
 - **Top: ECO in sessions, fifth attempt at the offsets, worse than the
   trial.** Commits cf9b7a2 to 983925d (run record "Top ECO in sessions,
   clock wires kept", on the trial's detailed route): the ECO found why the
