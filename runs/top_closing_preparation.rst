@@ -174,8 +174,13 @@ rehearsals differ from the make build in the tile's views as well, so the
 1,178 of the strap trial cannot be laid on the straps alone: on this tile
 the global route's overflow swings between runs whose placements differ
 by a few cells. The straps did take 38,356 of M7's 1,678,544 resources.
-The cause of the overflow was not found in this session, and the detailed
-route that followed was still running when this record was written.
+The cause of the overflow was not found in this session. The tile's
+abstract is nearly unchanged (M6 obstruction 3,072 against 3,077 µm²,
+every other layer within 1 µm²), while the global route placed 229,503
+pin vias against 215,322 on the make build. The detailed route that
+followed ended its first pass with 14,805 violations (make build: 14,546,
+then 1,410, 946, 20, 5, 5 and 0) and was still running when this record
+was written.
 
 Not run
 -------

@@ -164,8 +164,9 @@ is recorded in `runs/`, and each figure below names its run and commit.
   sign-off and the top's scan-shift IR with other work (about 5.9 hours by
   the make build's stage times). A rehearsal of the top with the rebuilt
   tile (`build/tsu_r`) reached global route with overflow 1,005 and setup
-  -155.5 ps at SS (make build: 0 and -105.2 ps); its cause was not found,
-  and its detailed route was running at the end of the session.
+  -155.5 ps at SS (make build: 0 and -105.2 ps); its cause was not found.
+  Its detailed route's first pass ended with 14,805 violations (make
+  build: 14,546), and the route was running at the end of the session.
 - **Top: ECO in sessions, fifth attempt at the offsets, worse than the
   trial.** Commits cf9b7a2 to 983925d (run record "Top ECO in sessions,
   clock wires kept", on the trial's detailed route): the ECO found why the
