@@ -179,8 +179,40 @@ abstract is nearly unchanged (M6 obstruction 3,072 against 3,077 µm²,
 every other layer within 1 µm²), while the global route placed 229,503
 pin vias against 215,322 on the make build. The detailed route that
 followed ended its first pass with 14,805 violations (make build: 14,546,
-then 1,410, 946, 20, 5, 5 and 0) and was still running when this record
-was written.
+then 1,410, 946, 20, 5, 5 and 0); its second pass stood at 3,858
+violations at 90% when the session ended and stopped the run.
+
+The overflow was read in the next session from the rehearsal's saved
+global route (``flow/tsu/congestion.tcl`` on its ``7_1_global_route.odb``,
+and the gcell grid and route guides of both databases read by a scratch
+script). The router left one congestion marker, a horizontal gcell at
+(312.9, 98.0 µm) over capacity by one track: the two-dimensional route
+fits, and the 1,005 are the layer assignment's. By layer and band, in
+tracks:
+
+=====  =====  ======  =====  =========  =========  =========  =====
+layer  south  middle  north  channel 1  channel 2  channel 3  tiles
+=====  =====  ======  =====  =========  =========  =========  =====
+M4     120    89      0      0          0          0          1
+M5     0      0       0      40         0          8          192
+M6     82     246     28     0          0          0          5
+M7     9      40      36     4          81         3          19
+=====  =====  ======  =====  =========  =========  =========  =====
+
+The largest single run is M5 in the two gcell columns at x = 97.5 and
+98.0 µm, along tile 0's east edge and the mouth of channel 1, from y = 54
+to 77 µm: 15 and 13 tracks used of 12 there, against 11 and 12 of 12 on
+the make build. On M5 both builds have 145,664 and 146,452 gcells at or
+over capacity, so the vertical route beside the tiles is full in both,
+and a few nets more tip it over. Between y = 60 and 70 µm, 31 nets have
+an M5 guide in those columns on the rehearsal and 25 on the make build:
+ring data between tiles and node bus bits of row 1 (``tile_node_ptr``,
+``tile_node_key``, ``tile_node_hit``), which climb beside tile 0 on M5
+rather than cross it on M7. The overflow's cause is this lack of margin
+on M5 and M6 at the tile edges and in the middle band, which the
+placement's small changes move from run to run, not a defect of the
+clock cell rule. Whether the detailed router clears it, as it cleared
+the make build's 14,546 first-pass violations, the closing run shows.
 
 Not run
 -------

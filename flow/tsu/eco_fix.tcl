@@ -489,7 +489,11 @@ proc path_cells { pin } {
   set found [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
   set cells {}
   foreach path_pin [[[lindex $found 0] path] pins] {
-    if { [get_property $path_pin is_clock] } {
+    # A path from an input port starts at the port. get_property is_clock
+    # on a top-level port pin stops this OpenROAD with signal 11 (the
+    # closing run's first last round, on a path from retire_ready), so the
+    # port is tested first.
+    if { [get_property $path_pin is_port] || [get_property $path_pin is_clock] } {
       break
     }
     if { [get_property $path_pin direction] eq "output" } {
