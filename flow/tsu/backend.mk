@@ -102,11 +102,14 @@ TOP_ECO_VIEWS := $(TILE_VIEWS)/tsu_tile_typical.lib
 # of every untouched signal net too.
 TOP_ECO_CLOCK_SPLITS ?= 1
 TOP_ECO_REROUTE ?= signal
+# TOP_ECO_REGISTER_WINDOW=1 keeps the top's registers inside the tiles'
+# register window in the clock session (flow/tsu/eco.tcl says why it is off)
+TOP_ECO_REGISTER_WINDOW ?= 0
 
 $(TOP)/eco.stamp: $(TOP)/7_route.odb FORCE
 	@$(STAMP) $@ --files $(TOP)/detail_route.stamp $(TOP_LATE) $(TOP_ECO_VIEWS) flow/common/eco.tcl \
 		flow/tsu/eco.tcl flow/tsu/clock_balance.tcl flow/tsu/clock_eco.tcl flow/tsu/columns.tcl \
-		flow/common/spef_filter.py --text "$(DONT_USE) | $(TOP_ROUTE_CORES) | $(TOP_ECO_CLOCK_SPLITS) | $(TOP_ECO_REROUTE)"
+		flow/common/spef_filter.py --text "$(DONT_USE) | $(TOP_ROUTE_CORES) | $(TOP_ECO_CLOCK_SPLITS) | $(TOP_ECO_REROUTE) | $(TOP_ECO_REGISTER_WINDOW)"
 
 $(TOP)/7_route.spef: $(TOP)/eco.stamp
 	$(call top_stage,9_0_eco_extract,flow/tsu/eco.tcl)
@@ -159,7 +162,7 @@ TOP_ECO := $(TOP)/7_route.spef $(TOP)/9_0_eco_split.odb $(TOP)/9_0_eco_clock.odb
 	$(TOP)/9_5_eco_capture_slow.odb $(TOP)/9_eco.odb
 $(TOP_ECO): private TOP_CORES = $(TOP_ROUTE_CORES)
 $(TOP_ECO): private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES) TOP_ECO_CLOCK_SPLITS=$(TOP_ECO_CLOCK_SPLITS) \
-	TOP_ECO_REROUTE=$(TOP_ECO_REROUTE)
+	TOP_ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_ECO_REGISTER_WINDOW=$(TOP_ECO_REGISTER_WINDOW)
 
 # The last ECO rounds: slew, then hold in each mode at FF, by explicit edits
 # timed on the extraction, and a route of the touched nets alone. The first

@@ -503,10 +503,18 @@ if { $split_session } {
     set insertion($corner) [tile_insertion $corner clk]
   }
   balance_routed_columns $clock_slew_target
-  # Then keep the top's registers within the tiles' window, which bounds
-  # the skew through the hierarchy, and set the offsets again on the result
-  fit_top_registers 3.0 {reload_session_parasitics $block $nets_before [changed_cells $block $cells_before] $corners}
-  balance_routed_columns $clock_slew_target
+  # TOP_ECO_REGISTER_WINDOW=1 then keeps the top's registers within the
+  # tiles' window and sets the offsets again on the result. On the closing
+  # run it took out 164 lift buffers after the clock splits and left 302
+  # registers late (top registers 525.0 to 638.2 ps at SS against a window
+  # of 519.5 to 601.9 ps, since their lateness is the tree's and not the
+  # lifts'), and the clock pins over 60 ps at TT went from 4 to 25 (201.2 ps
+  # after the ECO route), so it is off by default.
+  set register_window [expr { [info exists ::env(TOP_ECO_REGISTER_WINDOW)] ? $::env(TOP_ECO_REGISTER_WINDOW) : 0 }]
+  if { $register_window } {
+    fit_top_registers 3.0 {reload_session_parasitics $block $nets_before [changed_cells $block $cells_before] $corners}
+    balance_routed_columns $clock_slew_target
+  }
   remove_input_hold_cells
 } elseif { $slew_session } {
   # The hold sessions' delay cells, legalized up to three bins from their
