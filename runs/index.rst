@@ -50,6 +50,10 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top closing-run preparation`_         top     global rt   -225.9    -18,145   -37.5 FF   1,178     --     --
 `Top closing-run preparation`_         top     global rt   -37.8     -1,258    -110.3 FF  0         --     5,229
 `Top closing-run preparation`_         top     global rt   -155.5    -13,114   -27.2 FF   1,005     --     --
+`Closing run`_                         tile    sign-off    +10.0     0.0       +8.0 FF    0         0      4,613
+`Closing run`_                         top     global rt   -69.8     -4,486    -106.5 FF  0         --     5,230
+`Closing run`_                         top     route       -119.8    -1,358    -29.8 FF   0         0      5,300
+`Closing run`_                         top     route       -780.7    -8,114    -30.6 FF   0         0      5,321
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst
@@ -79,3 +83,4 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 .. _Top clock tree, pin buffers: top_clock_pinbuf.rst
 .. _Top built by make: top_make_build.rst
 .. _Top closing-run preparation: top_closing_preparation.rst
+.. _Closing run: closing_run.rst

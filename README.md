@@ -34,7 +34,28 @@ is recorded in `runs/`, and each figure below names its run and commit.
   7f5ff94 repeated every recorded figure, and one at 1cc632b reproduced
   the signed-off tile of a87ce15 to the byte. The make build of the top
   below used the tile of 40189f6; the next top build uses this one.
-- **Top: built by make from synthesis, not signed off; IR drop is
+  The closing run below rebuilt it from a clean clone of 6f282f0 with the
+  same final timing reports byte for byte: `signoff run --record` SIGNOFF
+  PASS (26 passed; its figures equal the committed ones) and `signoff run
+  --release` SIGNOFF PASS, 27 passed (run record "Closing run").
+- **Closing run: started, not completed; the top is not signed off.**
+  `make signoff NUM_CORES=6 TOP_CORES=8 TOP_ROUTE_CORES=14
+  SIGNOFF_ARGS=--record` from a clean clone of commit 6f282f0 with
+  `build/` empty (run record "Closing run"): the tile signed off; the top
+  routed clean (global route overflow 0, detailed route 7 passes to 0
+  violations, ECO route 0 violations, no antenna violation), and then
+  OpenROAD stopped with signal 11 in the first last round, on
+  `get_property is_clock` of a top-level port (fixed in 9bcde08). By then
+  the ECO's new register window (8450cc0) had failed: it left 302 top
+  registers late, raised the clock pins over 60 ps at TT from 4 to 25,
+  and through the test-mode hold sessions took `func` setup at SS from
+  +4.0 to -112.9 ps; it is off by default since e3e9fa1. On the same
+  routed database with the window off, the ECO's route ended at setup
+  -780.7 ps at SS, which the first last round's slew repair took to -60.0
+  ps, on the input `retire_ready` through three hold cells into
+  `u_request_merge`, which sizing cannot recover; that database is being
+  finished after one last round for sign-off's figures.
+- **Top: built by make from synthesis, not signed off; IR drop was
   sign-off's one open item.** Commits 8a97567 and 5743131 (run record "Top built
   by make from synthesis"; `build/tsu`): after the machine was replaced,
   `make top-gds NUM_CORES=6 TOP_CORES=8 TOP_ROUTE_CORES=14` took the top
@@ -147,7 +168,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
   cells alone are about 5.8%; tile inputs over 320 ps at SS, which no
   check counts (666 on run G). The closing `make signoff` from a clean
   checkout is still to be run.
-- **Top: closing-run recipe, not yet built whole.** Commits def12f2 to
+- **Top: closing-run recipe, before the closing run.** Commits def12f2 to
   1f95a16 (run record "Top closing-run preparation"): the tree stage and
   the ECO's clock splits move clock cells beyond a row's last rail stack
   to free sites within 4 µm of it (extra M7 straps at the row ends were
@@ -278,7 +299,7 @@ Murphi models need the Debian package `rumur`.
 | `make top-eco` | the timing ECO on the routed top: in func a session for slew and clock net splits (none with `TOP_ECO_CLOCK_SPLITS=0`), one for the boundary offsets and one for setup and hold, then one per test mode and corner, then a last func session for slew and hold that routes every edit and keeps untouched clock wires; then the last rounds (`flow/tsu/eco_fix.tcl`): slew and setup at SS, hold at FF in each mode, by explicit edits timed on the extraction, and a route of the touched nets alone, three rounds by default (`TOP_ROUTED=9_fix2` stops after two, run H's recipe, and `9_fix` after one) | see `make top-gds`; the third round has been run by hand only |
 | `make handoff` | every hand-off view of both levels and their manifest, from the final databases | 5 min at 2 threads |
 | `make model` | the Murphi protocol models | 10 min |
-| `make signoff` | every level to GDS, `signoff run` and the scan-shift IR configuration on each (the tile's beside the top's build, the top's scan-shift IR beside the own checks), the chain summaries, then the project's own checks; it goes on after a failed sign-off and fails at its end; `SIGNOFF_ARGS=--record` records a closing run | about 6 hours at `NUM_CORES=6 TOP_CORES=8 TOP_ROUTE_CORES=14` by the stage times of the make build (not yet run whole); the tile's `signoff run` took 19.4 min at `-j 6` (1.6d), the top's 27 min on 12 cores on the first pass |
+| `make signoff` | every level to GDS, `signoff run` and the scan-shift IR configuration on each (the tile's beside the top's build, the top's scan-shift IR beside the own checks), the chain summaries, then the project's own checks; it goes on after a failed sign-off and fails at its end; `SIGNOFF_ARGS=--record` records a closing run | about 6 hours at `NUM_CORES=6 TOP_CORES=8 TOP_ROUTE_CORES=14` by the stage times of the make build (not yet run whole: the closing run from a clean clone of 6f282f0 reached the top's first last round in 3 h 47 min, the tile's build taking 49 min); the tile's `signoff run` took 19.4 min at `-j 6` (1.6d), the top's 27 min on 12 cores on the first pass |
 
 Every stage saves a database under `build/` and reruns only when the content
 of its inputs changes. Make `build/` a link to a scratch disk if you like.
