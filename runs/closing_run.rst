@@ -141,3 +141,101 @@ last round repairs setup by sizing alone, so rounds 2 and 3 could not
 recover 60 ps; make was told to finish after round 1
 (``TOP_ROUTED=9_fix``) and the top's part of ``scripts/signoff.sh`` to
 follow, so that sign-off reads every other figure of this database.
+
+The first last round on it (commit e3e9fa1): the hold sessions took
+``func`` hold at FF to +5.0 ps, ``capture`` to +3.6 ps and ``shift`` to
++5.1 ps (session estimates); the round's route (1,970 nets, 0
+violations, no antenna violation, every net routed) ended at setup
+-103.0 ps at SS (TNS -530), hold -1.4 ps at FF in ``func``, offsets -5.0
+to 17.5 ps, and 4 clock pins over 60 ps at TT, the ICG above at 219.7 ps.
+The flow's final timing of that database (``TOP_ROUTED=9_fix``), by mode
+and corner:
+
+.. csv-table::
+   :header: "mode and corner", "setup", "hold", "skew through the hierarchy", "offsets"
+   :widths: 18, 14, 14, 34, 20
+
+   "``func`` SS", "-103.0 ps (TNS -430)", "+0.7 ps", "``clk`` 157.7 ps (501.5 to 659.3), ``ring_clk`` 65.3 ps", "-5.0 to 17.1 ps"
+   "``func`` FF", "+160.2 ps", "-1.4 ps", "``clk`` 114.8 ps", "-4.8 to 17.5 ps"
+   "``shift`` SS", "+122.9 ps", "+21.4 ps", "phases 84.6 to 96.5 ps", "--"
+   "``shift`` FF", "+479.5 ps", "+0.5 ps", "phases 45.8 to 60.3 ps", "--"
+   "``capture`` SS", "+126.8 ps", "+18.9 ps", "phase 0 154.1 ps", "13.6 to 45.8 ps"
+   "``capture`` FF", "+496.2 ps", "-15.6 ps", "phase 0 110.2 ps", "10.0 to 42.6 ps"
+
+Clock-pin slew reaches 227.5 ps at SS at ``u_hit_broadcast/u_field_gate/u_icg/CLK``.
+That clock gate hangs on ``clknet_split_11``, a net that the ECO's clock
+splits made: its buffer ``clkbuf_split_11`` at (198.7, 156.7 µm) in
+channel 2 drives two clock gates, one in the north band at (165.1,
+207.5 µm) and one in the middle band at (149.4, 104.1 µm), about 84 and
+102 µm away; the split groups a net's loads along their longer spread,
+and this group spans both bands. Hold buffers are 14.99% of the top's
+cell area (7,922 cells). The ``clk`` skew's late end is the tree's
+(above); on the make build it was 114.8 ps at SS.
+
+The own chain map check fails on this database: chain 4's lockup latch
+``lockup_chain4_33`` sits on column 1's tree while its launching register
+``u_spill_arbiter/gen_row[0].u_link_relay1/fill_credit[1]`` sits on column
+2's (the make build's chain summaries passed). Its chain summaries were
+therefore not written, and sign-off's ``rebuilt`` check has no file to
+compare.
+
+Sign-off of that database
+-------------------------
+
+The top's part of ``scripts/signoff.sh`` on it, in the second clone (its
+``build/`` a copy of the closing run's, with the tile's sign-off folder
+left out at first): ``signoff run signoff/tsu.toml --record``: SIGNOFF
+FAIL, 22 passed; DRC, LVS, routing, grid, parasitics, power, gatesim,
+rtl, equiv, constraints, exceptions and sdc pass; failed:
+
+- ``slack``: setup -103.0 ps at SS in ``func`` (21 endpoints, worst
+  ``u_spill_arbiter/gen_row[0].u_link_relay0/fill_data[55]`` into
+  ``u_tile0/fill_data[55]``), hold -14.7 ps at FF in ``capture`` (10
+  endpoints), -2.3 ps in ``func`` and -1.9 ps in ``shift``;
+- ``electrical``: 52 pins over the 320 ps slew limit at SS (worst 1.262 ns
+  into a spill chain stage register) and one output over its capacitance;
+- ``clocks``: port-register skew 75.2 ps at SS against 50 (28 port
+  registers, worst ``u_hit_broadcast/tile_hit_slot[0]``);
+- ``crossings``: the core reset synchronizer's first stage feeds a
+  lockup latch (``lockup_chain5_37``) besides its second stage, in
+  ``func`` and in ``capture``;
+- ``rebuilt``: no chain summaries, since the own chain map check failed;
+- ``ir`` and ``levels``: the tile's sign-off folder was missing from the
+  copy, so the tiles counted no power and ``levels`` found no run of the
+  tile. With that folder copied in, ``signoff run --only levels,power,ir``
+  passes ``levels``, counts each tile with the 3.74 mW of its own run
+  (41.83 mW in all) and gives 1.40% on VDD and **1.53% on VSS** (limit
+  1.9; make build 2.01%), the worst point now an east-edge output
+  buffer; ``ir`` fails only on the pending row, which sign-off asks to
+  remove, and it is removed. The clock cell rule (25e4a6c, 1f95a16), the
+  second attempt on the drop, is what changed at the old worst point.
+
+The run was recorded with ``--record`` in the second clone only: its
+figures lack the tiles' power (11.91 mW) and are not copied into
+``runs/signoff.csv``, which keeps the make build's top rows.
+
+Own checks on it: hold buffers 16.17% of the top's cell area (limit under
+8%); the chain map and the phase maps fail (the lockup latch above); flat
+timing, run again once the tile's sign-off parasitics were in place,
+fails in ``func`` at SS on setup, ``clk`` skew 167.6 ps (536.5 to 704.1
+ps) and column 2's offset (-3.1 ps), at FF on hold, skew 122.2 ps and
+the same offset, and in ``shift`` at SS on setup and phase 0's skew; the
+scan shift simulation of the tile, the reset checks, SLVT shares,
+utilization and channels pass.
+
+Not run or not done
+-------------------
+
+- A second and third last round: with setup 103 ps short at SS and
+  sizing the rounds' only setup repair, they were left out to reach
+  sign-off within the session.
+- The release (``signoff run --release``) of the top, and ``make
+  handoff`` on it: the top is not signed off.
+- The cause of the long register-branch tree nets of this build (the
+  leaf buffers of the ``column1_regs``, ``column2_regs`` and
+  ``column3_regs`` branches 159.2, 141.6 and 153.0 µm from their loads,
+  where on the make build those buffers stood beside their loads), of the
+  split that groups two clock gates 186 µm apart, of the setup misses on
+  ``retire_ready`` and the fill data relays, and of the lockup latch
+  behind the reset synchronizer were not looked into beyond what is
+  written above.

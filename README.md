@@ -53,8 +53,17 @@ is recorded in `runs/`, and each figure below names its run and commit.
   routed database with the window off, the ECO's route ended at setup
   -780.7 ps at SS, which the first last round's slew repair took to -60.0
   ps, on the input `retire_ready` through three hold cells into
-  `u_request_merge`, which sizing cannot recover; that database is being
-  finished after one last round for sign-off's figures.
+  `u_request_merge`, which sizing cannot recover. That database, finished
+  after one last round (`TOP_ROUTED=9_fix`) and signed off: SIGNOFF FAIL,
+  22 passed; DRC, LVS, routing, power and the netlist checks pass; setup
+  -103.0 ps at SS, hold -14.7 ps at FF in `capture`, 52 slew misses,
+  port-register skew 75.2 ps (limit 50), a lockup latch behind the core
+  reset synchronizer's first stage (`crossings`), and no chain summaries
+  (`rebuilt`) fail. **IR drop now passes**: 1.53% on VSS and 1.40% on VDD
+  at 41.83 mW (limit 1.9; 2.01% on the make build), with the clock cell
+  rule, and its pending row is removed. Own checks: hold buffers 16.17%,
+  flat `clk` skew 167.6 ps at SS, chain map fails on that lockup latch.
+  <img src="runs/images/tsu_closing.png" width="480" alt="Routed tsu top of the closing run, register window off, after one last round">
 - **Top: built by make from synthesis, not signed off; IR drop was
   sign-off's one open item.** Commits 8a97567 and 5743131 (run record "Top built
   by make from synthesis"; `build/tsu`): after the machine was replaced,
@@ -158,8 +167,8 @@ is recorded in `runs/`, and each figure below names its run and commit.
   ECO's `func` session on it takes setup at SS from -110.0 to -21.7 ps and
   hold from -100.6 to -28.7 ps at FF before its own route, which was not
   run to the end (run record "Top route, third structure").
-- **Open at the top** (make build, `signoff/pending`): IR drop 2.01% on
-  VSS at two clock buffers at a channel row's far end; flat timing's `clk`
+- **Open at the top** (make build, `signoff/pending`; the closing run
+  added the misses listed in its bullet above, and took IR drop to 1.53%): flat timing's `clk`
   skew 114.8 ps at SS and the offsets of columns 1 and 3 (run H, by hand
   with a second ECO round: 102.0 ps and 25.0 ps), and hold misses seen
   only flat (inside the tiles in the test modes, and -7.7 ps at FF in
@@ -275,7 +284,7 @@ is recorded in `runs/`, and each figure below names its run and commit.
 | clock skew | <= 100 ps through the hierarchy | tile alone 54.8 ps (sign-off); top, own flat timing: make build `clk` 114.8 ps at SS; run G `clk` 101.0 ps at SS and 78.2 ps at FF, phase 0 95.4 ps at SS in shift and capture, the other phases 47.2 to 80.1 ps | Tile sign-off after the ECO, a87ce15; Top built by make from synthesis, 8a97567; Top ECO, last rounds (run G), 3632c42 |
 | boundary offset | tile 0 to 25 ps before the top | make build: 4.3 to 31.5 ps at SS in func (columns 1 and 3 over, own flat timing), 1.8 to 26.3 ps (flow's final timing); run G: 10.7 to 24.4 ps in func and capture at SS and FF, and 26.0 ps for column 3 in capture at FF (own flat timing); run F: 8.2 to 22.6 ps (own flat timing); earlier attempts in their run records | Top built by make from synthesis, 8a97567; Top ECO, second round (run F), b8f0770; Top ECO, last rounds (run G), 3632c42 |
 | clock-pin slew at TT | <= 60 ps | tile 49.8 ps, sign-off clocks check passes; top 35.2 ps on the make build (36.6 ps on run G), sign-off clocks check passes | Tile rebuilt by make, 40189f6; Top built by make from synthesis, 8a97567 |
-| static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.69 mW; top 2.01% on VSS (virus, 41.71 mW) on the make build, at one clock split buffer, 1.07% in scan shift (39.66 mW); 1.75% on run G | Tile rebuilt by make, 40189f6; Top built by make from synthesis, 5743131; Top ECO, last rounds (run G), 3632c42 |
+| static IR drop | tile 0.5%, top 1.9% per rail | tile 0.22% (virus), 0.20% in scan shift at 6.69 mW; top 1.53% on VSS and 1.40% on VDD (virus, 41.83 mW) on the closing run's database with the clock cell rule; 2.01% on VSS on the make build, at one clock split buffer, 1.07% in scan shift (39.66 mW) | Tile rebuilt by make, 40189f6; Closing run, e3e9fa1; Top built by make from synthesis, 5743131 |
 | scan chains | <= 800 flops, 5% balance in a tile | tile 8 of 735 or 736, top 9 of 789 or 790 | Tile placement at seven rays; Top placement on the fixed RTL, 863f10f |
 | top outline and channels | bands and channels <= 10 um, die <= 85,640 um2 | 406.782 x 208.980 um (85,009 um2), widest band 9.984 um | Top floorplan on the track grids, 2cf08b2 |
 | top global route | no overflow | 0 after the tree and all repairs | Top rebuild by make, 9f2c10e; Top clock tree, third structure, 8d9f3fa |
