@@ -210,6 +210,10 @@ rtl, equiv, constraints, exceptions and sdc pass; failed:
   remove, and it is removed. The clock cell rule (25e4a6c, 1f95a16), the
   second attempt on the drop, is what changed at the old worst point.
 
+The scan-shift IR configuration passed its bench, power and IR checks,
+but it ran before the tile's sign-off folder was copied in, so its tiles
+counted no power and it is not taken as a result.
+
 The run was recorded with ``--record`` in the second clone only: its
 figures lack the tiles' power (11.91 mW) and are not copied into
 ``runs/signoff.csv``, which keeps the make build's top rows.
