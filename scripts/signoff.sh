@@ -6,12 +6,15 @@ record="${1:-}"
 status=0
 mkdir -p build/signoff
 
-# Tile sign-off beside the top's build, which takes the tile's views only
+# Tile sign-off beside the top's build, which takes the tile's views only.
+# Its job count is bounded, since with sign-off's default the closing run's
+# load reached 21 on 15 cores beside the top's placement.
+tile_jobs="${SIGNOFF_TILE_JOBS:-4}"
 echo "signoff: tile sign-off beside the top's build, log build/signoff/tsu_tile.log"
 (
   tile=0
-  signoff run signoff/tsu_tile.toml --out build/signoff/tsu_tile $record || tile=1
-  signoff run signoff/tsu_tile_shift_ir.toml --only bench,power,ir --out build/signoff/tsu_tile_shift_ir || tile=1
+  signoff run signoff/tsu_tile.toml -j "$tile_jobs" --out build/signoff/tsu_tile $record || tile=1
+  signoff run signoff/tsu_tile_shift_ir.toml -j "$tile_jobs" --only bench,power,ir --out build/signoff/tsu_tile_shift_ir || tile=1
   exit $tile
 ) > build/signoff/tsu_tile.log 2>&1 &
 tile_job=$!
