@@ -223,7 +223,9 @@ Own checks on it: hold buffers 16.17% of the top's cell area (limit under
 timing, run again once the tile's sign-off parasitics were in place,
 fails in ``func`` at SS on setup, ``clk`` skew 167.6 ps (536.5 to 704.1
 ps) and column 2's offset (-3.1 ps), at FF on hold, skew 122.2 ps and
-the same offset, and in ``shift`` at SS on setup and phase 0's skew; the
+the same offset, in ``shift`` on phase 0's skew with setup at SS and
+hold at FF, and in ``capture`` on phase 0's skew and the offsets of
+columns 1 and 3, with hold at FF: all six modes and corners fail; the
 scan shift simulation of the tile, the reset checks, SLVT shares,
 utilization and channels pass.
 
