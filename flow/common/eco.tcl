@@ -106,11 +106,16 @@ proc report_clock_slew { label {limit 60.0} {corner typical} } {
 }
 
 # Split every clock net with a load over the slew target. Twins of the
-# net's buffer, on the same input, take groups of its loads, sorted along
-# the loads' longer spread, and each buffer is placed among its own loads.
-# A net gets ceil(slew / target) groups. The slew comes from the wire, and
-# upsizing the driver does not serve.
-proc split_slow_clock_nets { target {corner typical} } {
+# net's buffer, on the same input, take groups of its loads, and each
+# buffer is placed among its own loads. A net gets ceil(slew / target)
+# groups. The slew comes from the wire, and upsizing the driver does not
+# serve. Grouping "axis" cuts the loads, sorted along their longer spread,
+# into runs of equal count, with each buffer at its group's centre;
+# "cluster" joins the two nearest groups until the count is reached (the
+# distance of two groups is that of their two furthest loads) and puts each
+# buffer on its group's most central load, so that a group never spans two
+# bands and a buffer never lands on a macro between its loads.
+proc split_slow_clock_nets { target {corner typical} {grouping axis} } {
   set block [ord::get_db_block]
   set slow_nets {}
   foreach item [clock_pin_slews $corner] {
@@ -140,18 +145,28 @@ proc split_slow_clock_nets { target {corner typical} } {
         lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
       }
     }
-    set xs [lmap load $loads { lindex $load 1 }]
-    set ys [lmap load $loads { lindex $load 2 }]
-    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
-    set loads [lsort -integer -index $axis $loads]
     set parts [expr { min([llength $loads], max(2, int(ceil($slew / $target)))) }]
+    if { $grouping eq "axis" } {
+      set xs [lmap load $loads { lindex $load 1 }]
+      set ys [lmap load $loads { lindex $load 2 }]
+      set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+      set loads [lsort -integer -index $axis $loads]
+      set groups {}
+      for {set part 0} {$part < $parts} {incr part} {
+        set first [expr { $part * [llength $loads] / $parts }]
+        set last [expr { ($part + 1) * [llength $loads] / $parts - 1 }]
+        lappend groups [lrange $loads $first $last]
+      }
+    } elseif { $grouping eq "cluster" } {
+      set groups [load_clusters $loads $parts]
+    } else {
+      error "unknown grouping $grouping"
+    }
 
     set moved 0
     for {set part 0} {$part < $parts} {incr part} {
-      set first [expr { $part * [llength $loads] / $parts }]
-      set last [expr { ($part + 1) * [llength $loads] / $parts - 1 }]
-      set group [lrange $loads $first $last]
+      set group [lindex $groups $part]
       if { $part == 0 } {
         set inst $leaf
       } else {
@@ -170,8 +185,12 @@ proc split_slow_clock_nets { target {corner typical} } {
         }
         incr moved [llength $group]
       }
-      set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
-      set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
+      if { $grouping eq "axis" } {
+        set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
+        set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
+      } else {
+        lassign [central_load $group] x y
+      }
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
     }
@@ -179,6 +198,48 @@ proc split_slow_clock_nets { target {corner typical} } {
   }
   global_connect
   return [dict size $slow_nets]
+}
+
+# Loads {iterm x y} in a number of groups by complete linkage: start from
+# one group a load and join the two groups whose furthest loads lie
+# nearest, Manhattan distance
+proc load_clusters { loads count } {
+  set groups [lmap load $loads { list $load }]
+  while { [llength $groups] > $count } {
+    set best ""
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      for {set j [expr { $i + 1 }]} {$j < [llength $groups]} {incr j} {
+        set far 0
+        foreach a [lindex $groups $i] {
+          foreach b [lindex $groups $j] {
+            set far [expr { max($far, abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])) }]
+          }
+        }
+        if { $best eq "" || $far < [lindex $best 0] } {
+          set best [list $far $i $j]
+        }
+      }
+    }
+    lassign $best far i j
+    set joined [concat [lindex $groups $i] [lindex $groups $j]]
+    set groups [linsert [lreplace [lreplace $groups $j $j] $i $i] $i $joined]
+  }
+  return $groups
+}
+
+# Location of the load with the least Manhattan distance to the others
+proc central_load { group } {
+  set best ""
+  foreach a $group {
+    set sum 0
+    foreach b $group {
+      set sum [expr { $sum + abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2]) }]
+    }
+    if { $best eq "" || $sum < [lindex $best 0] } {
+      set best [list $sum [lindex $a 1] [lindex $a 2]]
+    }
+  }
+  return [lrange $best 1 2]
 }
 
 # Master and location of every cell, to find the cells that the repairs add,

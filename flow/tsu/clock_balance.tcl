@@ -631,3 +631,121 @@ proc clock_cells {} {
   }
   return $cells
 }
+
+# Buffers of a clock cell's own tree: the buffers reached from its output
+# through buffers only, each with the set of buffers below it
+proc tree_buffers { inst_name } {
+  set block [ord::get_db_block]
+  set found {}
+  set queue [list [$block findInst $inst_name]]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue inst]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set load [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]] } {
+        lappend found $load
+        lappend queue $load
+      }
+    }
+  }
+  return $found
+}
+
+proc below { inst } {
+  set seen [dict create]
+  set queue [list $inst]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue cell]
+    dict set seen $cell 1
+    if { ![string match BUF* [[$cell getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+      set load [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]] } {
+        lappend queue $load
+      }
+    }
+  }
+  return $seen
+}
+
+# Hang each load of a tree buffer that lies more than reach_um from it on
+# the buffer of the same tree nearest the load whose output the clock
+# reaches within 10 ps of its own driver's at SS, where that buffer is at
+# most half as far from the load. The tree builder shares the sink
+# clusters out among its branch points by count, and can hang a cluster
+# on a branch across the column: on the closing run,
+# clkbuf_3_5__f_top_clk_column2_regs drove one repeater 141 um away in the
+# column channel, and the north band registers behind it came 40 to 60 ps
+# after their column's median once routed. A buffer left without loads
+# goes.
+proc rehang_far_tree_loads { drivers reach_um } {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach_um]
+  sta::worst_slack_cmd max
+  set moved 0
+  set removed 0
+  foreach driver $drivers {
+    set buffers [tree_buffers $driver]
+    set arrival [dict create]
+    foreach buffer $buffers {
+      dict set arrival $buffer [pin_arrival [get_pins [$buffer getName]/Y] slow]
+    }
+    set moves {}
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] bx by
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set load [$iterm getInst]
+        lassign [$load getLocation] lx ly
+        set distance [expr { abs($lx - $bx) + abs($ly - $by) }]
+        if { $distance <= $reach } {
+          continue
+        }
+        set excluded [below $load]
+        set best ""
+        foreach other $buffers {
+          if { $other eq $buffer || [dict exists $excluded $other] \
+                 || abs([dict get $arrival $other] - [dict get $arrival $buffer]) > 10.0 } {
+            continue
+          }
+          lassign [$other getLocation] ox oy
+          set near [expr { abs($lx - $ox) + abs($ly - $oy) }]
+          if { $near <= $distance / 2 && ($best eq "" || $near < [lindex $best 0]) } {
+            set best [list $near $other]
+          }
+        }
+        if { $best ne "" } {
+          lappend moves [list $iterm $buffer [lindex $best 1] $distance [lindex $best 0]]
+        }
+      }
+    }
+    foreach move $moves {
+      lassign $move iterm from to distance near
+      $iterm disconnect
+      $iterm connect [[$to findITerm Y] getNet]
+      puts [format "step: %s/%s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$from getName] [ord::dbu_to_microns $distance] [$to getName] \
+        [ord::dbu_to_microns $near]]
+      incr moved
+    }
+    set idle 1
+    while { $idle } {
+      set idle 0
+      foreach buffer [tree_buffers $driver] {
+        set net [[$buffer findITerm Y] getNet]
+        if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+          [$buffer findITerm A] disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $net
+          incr removed
+          set idle 1
+        }
+      }
+    }
+  }
+  puts "step: $moved far tree loads hung on nearer buffers, $removed buffers left without loads removed"
+}

@@ -37,3 +37,30 @@ proc branch_sink { inst } {
     set sink $driver
   }
 }
+
+# Scan stitching records the column branch that it assumed for each cell
+# that hangs a register on a clock root, and for each lockup latch the
+# column of the register that launches into it. The clock tree stage hangs
+# the cell on that branch, so that a chain step that stitching kept on one
+# branch stays on one branch, however far detailed placement moved the
+# cell. A lockup latch placed beside a register near a column's edge
+# otherwise went to the next column's branch by its own centre (the
+# closing run's chain 4).
+proc record_column { inst column } {
+  set property [odb::dbIntProperty_find $inst tsu_column]
+  if { $property eq "NULL" } {
+    odb::dbIntProperty_create $inst tsu_column $column
+  } elseif { [$property getValue] != $column } {
+    error "[$inst getName] is on column [$property getValue] and column $column"
+  }
+}
+
+# Column branch of a clock sink: the one that stitching recorded, else the
+# column of its centre
+proc sink_column { inst } {
+  set property [odb::dbIntProperty_find $inst tsu_column]
+  if { $property ne "NULL" } {
+    return [$property getValue]
+  }
+  return [top_column $inst]
+}

@@ -58,16 +58,17 @@ foreach clock {clk ring_clk} {
     [$copy findITerm Y] connect $column_net($column)
   }
 
-  # Hand each sink to the column whose share of the die holds it, by the
-  # rule that scan stitching used for its lockup latches. Every node retime,
-  # request retime, hit and spill chain register, and each tile's reset
-  # copies, lie in the range of the column whose tiles they serve.
+  # Hand each sink to the column that scan stitching recorded for it, which
+  # is the column whose share of the die held it then (for a lockup latch,
+  # its launching register's). Every node retime, request retime, hit and
+  # spill chain register, and each tile's reset copies, lie in the range of
+  # the column whose tiles they serve.
   set moved [dict create]
   foreach iterm [$top_net getITerms] {
     if { [$iterm isOutputSignal] } {
       continue
     }
-    set column [top_column [$iterm getInst]]
+    set column [sink_column [$iterm getInst]]
     if { $column > 0 } {
       $iterm disconnect
       $iterm connect $column_net($column)
@@ -229,6 +230,15 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Hang far loads of the top branches' trees on nearer buffers of their
+# trees
+set drivers {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend drivers [top_mux $column] [top_mux $column ring_clk]
+}
+rehang_far_tree_loads $drivers 60.0
+estimate_parasitics -placement
+
 # Lift the registers that hang early on a branch. The clock gates' trees
 # sit a gate's delay below the registers that the branch drives directly,
 # and the tree builder also hangs a few registers on its upper nets. A
@@ -237,10 +247,6 @@ estimate_parasitics -placement
 # of registers, where a group is the registers of one net within one 25 um
 # square, and the buffer stands at the group's centre.
 set lifted 0
-set drivers {}
-for {set column 0} {$column < 4} {incr column} {
-  lappend drivers [top_mux $column] [top_mux $column ring_clk]
-}
 foreach driver $drivers {
   sta::worst_slack_cmd max
   set arrivals {}

@@ -56,7 +56,14 @@ proc unblock_channels {blockages} {
   }
 }
 
+# Hold every net to 250 ps at SS, 70 ps inside the kit's limit for the
+# route, the nets into tile inputs included. The tile's views set no limit
+# on their pins, so without this repair_design left, on the closing run, the
+# fill data into tiles 0 and 2 on one inverter from a relay 280 um east
+# (1.86 ns at the tile pins at SS after the route, setup -103.0 ps), and
+# about 660 tile inputs over 320 ps that the last rounds leave alone.
 puts "step: repair slew, capacitance and fanout"
+set_max_transition 250 [current_design]
 estimate_parasitics -placement
 repair_design
 foreach {cell port} [list TIELOx1_ASAP7_75t_[lindex $vt_tags 0] L TIEHIx1_ASAP7_75t_[lindex $vt_tags 0] H] {

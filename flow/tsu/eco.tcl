@@ -475,7 +475,11 @@ if { $split_session } {
     }
   }
   if { $clock_splits } {
-    split_slow_clock_nets $clock_slew_target
+    # Groups by distance, each buffer on a load: on the closing run, a
+    # group cut along x held a clock gate in the north band and one in the
+    # middle channel, and its buffer went to the column channel between
+    # them (227.5 ps of clock pin slew at SS, port-register skew 75.2 ps)
+    split_slow_clock_nets $clock_slew_target typical cluster
     set splits {}
     foreach inst [$block getInsts] {
       if { [string match clkbuf_split_* [$inst getName]] } {

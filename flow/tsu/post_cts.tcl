@@ -10,6 +10,8 @@ report_corner_slack {slow fast}
 
 # Repair setup at both corners, then hold with a margin for extraction
 puts "step: repair setup"
+# Tile inputs included, as at placement
+set_max_transition 250 [current_design]
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 # Hold with scan_en low, as sign-off times func. The scan flops' SI checks

@@ -46,8 +46,28 @@ set roots [dict create]
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
     lappend flops $inst
-    dict set roots $inst "[clock_root $inst] column [top_column [branch_sink $inst]]"
+    set sink [branch_sink $inst]
+    set column [top_column $sink]
+    dict set roots $inst "[clock_root $inst] column $column"
+    record_column $sink $column
   }
+}
+# Synchronizer first stages, by their second stage. They join the chains
+# beside their second stages, below.
+set first_stages [dict create]
+set flops_left {}
+foreach inst $flops {
+  if { ![string match */first_stage* [$inst getName]] } {
+    lappend flops_left $inst
+    continue
+  }
+  regsub {first_stage} [$inst getName] second_stage second_name
+  set second [$block findInst $second_name]
+  if { $second eq "NULL" || [lsearch -exact $flops $second] < 0 \
+         || [dict get $roots $second] ne [dict get $roots $inst] } {
+    error "[$inst getName] has no scan second stage on its own clock branch"
+  }
+  dict set first_stages $second $inst
 }
 set root_counts [dict create]
 dict for {inst root} $roots {
@@ -67,7 +87,7 @@ set flop_count [llength $flops]
 if { $flop_count > $chains * $max_length } {
   error "$flop_count scan flops need more than $chains chains of $max_length"
 }
-set by_y [lmap item [lsort -real -index 0 [lmap flop $flops { list [lindex [inst_centre $flop] 1] $flop }]] { lindex $item 1 }]
+set by_y [lmap item [lsort -real -index 0 [lmap flop $flops_left { list [lindex [inst_centre $flop] 1] $flop }]] { lindex $item 1 }]
 set by_port_y {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   lappend by_port_y [list [port_y "scan_in\[$chain\]"] $chain]
@@ -80,7 +100,7 @@ set lengths {}
 set latches 0
 set start 0
 for {set strip 0} {$strip < $chains} {incr strip} {
-  set end [expr { ($strip + 1) * $flop_count / $chains }]
+  set end [expr { ($strip + 1) * [llength $by_y] / $chains }]
   set members [lrange $by_y $start [expr { $end - 1 }]]
   set start $end
   set chain [lindex $ports $strip]
@@ -109,18 +129,19 @@ for {set strip 0} {$strip < $chains} {incr strip} {
     }
   }
 
-  # Move a synchronizer's first stage off the end of the chain
-  set tail [llength $order]
-  while { $tail > 0 && [string match */first_stage* [[lindex $order [expr { $tail - 1 }]] getName]] } {
-    incr tail -1
+  # Each synchronizer's first stage goes right ahead of its second stage,
+  # so that it passes its bit on to its own second stage, never to a lockup
+  # latch or the chain's end: a latch behind it would be a second load on
+  # the stage's output in every mode, which the crossing check refuses (the
+  # closing run's chain 5 had one).
+  set with_first {}
+  foreach flop $order {
+    if { [dict exists $first_stages $flop] } {
+      lappend with_first [dict get $first_stages $flop]
+    }
+    lappend with_first $flop
   }
-  if { $tail == 0 } {
-    error "chain $chain holds only first stages of synchronizers"
-  }
-  if { $tail < [llength $order] } {
-    set keep [lindex $order [expr { $tail - 1 }]]
-    set order [concat [lreplace $order [expr { $tail - 1 }] [expr { $tail - 1 }]] [list $keep]]
-  }
+  set order $with_first
 
   # Connect scan_in, SI from the previous QN, and scan_out. Where the chain
   # passes from one clock branch to another, a lockup latch on the launching
@@ -143,6 +164,7 @@ for {set strip 0} {$strip < $chains} {incr strip} {
       [$latch findITerm Q] connect $net
       $latch setLocation {*}[$previous getLocation]
       $latch setPlacementStatus PLACED
+      record_column $latch [lindex [dict get $roots $previous] end]
       puts "step: chain $chain: lockup latch $name from [dict get $roots $previous] to [dict get $roots $flop]"
       incr latches
     }
