@@ -633,7 +633,12 @@ proc clock_cells {} {
 }
 
 # Buffers of a clock cell's own tree: the buffers reached from its output
-# through buffers only, each with the set of buffers below it
+# through buffers only. The tree builder's dummy loads, whose outputs are
+# open, are not among them.
+proc driving_buffer { inst } {
+  return [expr { [string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL" }]
+}
+
 proc tree_buffers { inst_name } {
   set block [ord::get_db_block]
   set found {}
@@ -642,7 +647,7 @@ proc tree_buffers { inst_name } {
     set queue [lassign $queue inst]
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       set load [$iterm getInst]
-      if { [$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]] } {
+      if { [$iterm isInputSignal] && [driving_buffer $load] } {
         lappend found $load
         lappend queue $load
       }
@@ -657,12 +662,12 @@ proc below { inst } {
   while { [llength $queue] > 0 } {
     set queue [lassign $queue cell]
     dict set seen $cell 1
-    if { ![string match BUF* [[$cell getMaster] getName]] } {
+    if { ![driving_buffer $cell] } {
       continue
     }
     foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
       set load [$iterm getInst]
-      if { [$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]] } {
+      if { [$iterm isInputSignal] && [driving_buffer $load] } {
         lappend queue $load
       }
     }
@@ -700,6 +705,9 @@ proc rehang_far_tree_loads { drivers reach_um } {
           continue
         }
         set load [$iterm getInst]
+        if { [string match clkload* [$load getName]] } {
+          continue
+        }
         lassign [$load getLocation] lx ly
         set distance [expr { abs($lx - $bx) + abs($ly - $by) }]
         if { $distance <= $reach } {
