@@ -256,9 +256,11 @@ Chain maps
 The chain maps are traced on the final databases of both levels, one file
 for each phase. ``chain_summary_phase<k>.csv`` has one row for each chain.
 The repository keeps the summaries in ``doc/chain_maps``, written by
-``scripts/write_chain_summary.tcl`` from the pin buffer trial's final
-netlists (run record "Top clock tree, pin buffers"); sign-off's ``rebuilt``
-check holds them equal to each new build. Their columns:
+``scripts/write_chain_summary.tcl`` from the final database of the make
+build of commit 5d0acb2 (run record "Top with the closing run's causes
+fixed"; phases 1 to 3 are unchanged since the pin buffer trial, and phase
+0 changed with the stitching of the synchronizers' first stages); sign-off's
+``rebuilt`` check holds them equal to each new build. Their columns:
 
 ====================  ===============================================================
 column                meaning

@@ -54,6 +54,9 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Closing run`_                         top     global rt   -69.8     -4,486    -106.5 FF  0         --     5,230
 `Closing run`_                         top     route       -119.8    -1,358    -29.8 FF   0         0      5,300
 `Closing run`_                         top     route       -780.7    -8,114    -30.6 FF   0         0      5,321
+`Top with the causes fixed`_           top     global rt   -40.7     -657      -23.2 FF   658       --     5,526
+`Top with the causes fixed`_           top     route       -49.3     -834      -3.4 FF    0         0      5,574
+`Top with the causes fixed`_           top     sign-off    -27.3     -232      -0.6 FF    0         0      5,591
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst
@@ -84,3 +87,4 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 .. _Top built by make: top_make_build.rst
 .. _Top closing-run preparation: top_closing_preparation.rst
 .. _Closing run: closing_run.rst
+.. _Top with the causes fixed: top_causes_build.rst
