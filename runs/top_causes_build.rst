@@ -55,7 +55,7 @@ tile sign-off folder (the tile sources are unchanged since then), ran::
 
 and, once the global route was read, was restarted at the detailed route
 with ``TOP_ROUTED=9_fix`` (one last round), so that sign-off could run
-within the session. Every later make call carries the same value.
+within the time at hand. Every later make call carries the same value.
 
 .. csv-table::
    :header: "stage", "time", "figures (closing run's in brackets)"

@@ -31,7 +31,7 @@ below names its run and commit.
   0.20% at 6.69 mW (run record "Tile rebuilt by make", fourth rebuild).
   The closing run rebuilt it from a clean clone of 6f282f0 with the same
   final timing reports byte for byte, and `signoff run --release` passed
-  there too, 27 passed (run record "Closing run"); this session's build
+  there too, 27 passed (run record "Closing run"); the latest top build
   reran its ECO and got the same reports and views again.
 - **Top: latest make build, not signed off.** Commits 4bd3256 and 5d0acb2
   fix the five causes that the closing run had found (run record "Top
@@ -40,7 +40,7 @@ below names its run and commit.
   column that stitching assumed, every net held to 250 ps at placement
   with tile inputs counted, the ECO's clock splits grouped by distance,
   and far loads of the tree moved to nearer tree buffers. `make top-gds`
-  with `TOP_ROUTED=9_fix` (one last round, to fit the session) routed
+  with `TOP_ROUTED=9_fix` (one last round) routed
   clean and `signoff run signoff/tsu.toml --record` on it gives SIGNOFF
   FAIL, 24 passed. Crossings, DRC, LVS, routing, IR drop, the netlist
   and constraint checks pass; the chain map, the top's scan shift
