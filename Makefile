@@ -336,6 +336,13 @@ ci-function:
 	signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/tsu_function
 	signoff run signoff/tsu_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/tsu_tile_function
 
+# Four-state benches of the spill and fill link ends, on Icarus
+LINK_ENDS_WORK ?= build/link_ends
+
+.PHONY: link-ends
+link-ends:
+	tclsh scripts/link_ends.tcl -work $(LINK_ENDS_WORK)
+
 # Sign-off's early checks of the top's synthesized netlist
 .PHONY: ci-early-top
 ci-early-top: $(TOP)/synth.v
@@ -343,4 +350,4 @@ ci-early-top: $(TOP)/synth.v
 
 .PHONY: ci
 ci:
-	bash scripts/ci.sh ci-function ci-flow early-tile ci-early-top
+	bash scripts/ci.sh ci-function link-ends ci-flow early-tile ci-early-top

@@ -77,6 +77,7 @@
       "+test=throughput +seed=1",
       "+test=virus +seed=1",
       "+test=spill +seed=2",
+      "+test=spill_share +seed=8",
       "+test=backpressure +seed=3",
       "+test=ring +seed=4",
       "+test=reset +seed=5",

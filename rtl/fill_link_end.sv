@@ -110,6 +110,7 @@ module fill_link_end #(
   for (genvar row = 0; row < 2; row++) begin : gen_row
     logic [BUFFERS-1:0] eligible;
     logic [1:0]         last_buffer;
+    logic [1:0]         next_buffer;
     logic [1:0]         pick_buffer;
     logic               pick_found;
 
@@ -124,8 +125,9 @@ module fill_link_end #(
       pick_buffer = last_buffer;
       pick_found  = 1'b0;
       for (int offset = 1; offset <= BUFFERS; offset++) begin
-        if (!pick_found && eligible[2'(int'(last_buffer) + offset)]) begin
-          pick_buffer = 2'(int'(last_buffer) + offset);
+        next_buffer = last_buffer + 2'(offset);
+        if (!pick_found && eligible[next_buffer]) begin
+          pick_buffer = next_buffer;
           pick_found  = 1'b1;
         end
       end

@@ -28,6 +28,10 @@ module spill_link_end #(
   logic                  row_turn;
   logic [1:0][1:0]       last_column;
   logic [COLUMNS-1:0]    candidate;
+  logic [COLUMNS-1:0]    other_candidate;
+  logic                  last_row;
+  logic                  leave_credit;
+  logic [1:0]            next_column;
   logic [1:0]            pick_column;
   logic                  pick_found;
   logic                  start;
@@ -45,7 +49,8 @@ module spill_link_end #(
   // A flit takes two beats of its row, so alternating the rows loses no row bandwidth and the two rows never complete a flit in the same cycle.
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
-      candidate[column] = (waiting[2 * column + int'(row_turn)] != 2'd0);
+      candidate[column]       = (waiting[2 * column + int'(row_turn)] != 2'd0);
+      other_candidate[column] = (waiting[2 * column + int'(!row_turn)] != 2'd0);
     end
   end
 
@@ -54,15 +59,21 @@ module spill_link_end #(
     pick_column = last_column[row_turn];
     pick_found  = 1'b0;
     for (int offset = 1; offset <= COLUMNS; offset++) begin
-      if (!pick_found && candidate[2'(int'(last_column[row_turn]) + offset)]) begin
-        pick_column = 2'(int'(last_column[row_turn]) + offset);
+      next_column = last_column[row_turn] + 2'(offset);
+      if (!pick_found && candidate[next_column]) begin
+        pick_column = next_column;
         pick_found  = 1'b1;
       end
     end
   end
 
+  // Leave the last free credit to the other row when it waits
+  // The rows take turns by cycle, so a credit that returns an even number of cycles after its grant is always free first on the
+  // same row's turn. Sharing it by grant keeps that row from taking every credit.
+  assign leave_credit = (row_turn == last_row) & (link_credits == 4'd1) & (other_candidate != '0);
+
   // Reserve an L1 buffer with every grant
-  assign start = link_up & pick_found & (link_credits != 4'd0);
+  assign start = link_up & pick_found & (link_credits != 4'd0) & !leave_credit;
 
   always_comb begin
     grant_next = '0;
@@ -75,12 +86,14 @@ module spill_link_end #(
     if (!rst_n) begin
       grant_early  <= '0;
       row_turn     <= 1'b0;
+      last_row     <= 1'b0;
       last_column  <= '0;
       link_credits <= 4'd0;
     end else begin
       grant_early <= grant_next;
       row_turn    <= !row_turn;
       if (start) begin
+        last_row              <= row_turn;
         last_column[row_turn] <= pick_column;
       end
       link_credits <= link_credits + ((link_up & spill_credit) ? 4'd1 : 4'd0) - (start ? 4'd1 : 4'd0);

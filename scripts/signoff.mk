@@ -173,6 +173,11 @@ own-checks-bad: $(OWN)/tsu_tile_placed.v $(TILE_CHAIN_MAP)
 	expect_fail scan_shift 'mismatch' tclsh scripts/scan_shift.tcl -level tsu_tile -work $(OWN)/bad/scan_shift \
 		-netlist $(OWN)/tsu_tile_placed.v -map $(OWN)/bad/chain_map_swapped.csv -threads $(OWN_THREADS); \
 	expect_fail reset_x 'reset_x: .*FAIL' tclsh scripts/reset_x.tcl -work $(OWN)/bad/reset_x -netlist tests/cases/reset_x_tile_unknown.v; \
+	rm -rf $(OWN)/bad/link_ends_src; mkdir -p $(OWN)/bad/link_ends_src/rtl; \
+	cp rtl/spill_link_end.sv rtl/fill_link_end.sv $(OWN)/bad/link_ends_src/rtl; \
+	patch -s -d $(OWN)/bad/link_ends_src -p1 < tests/cases/link_end_signed_index.patch || failed="$$failed link_ends_patch"; \
+	expect_fail link_ends 'link_ends: FAIL \(spill_link_end_tb fill_link_end_tb\)' tclsh scripts/link_ends.tcl \
+		-work $(OWN)/bad/link_ends -sources $(OWN)/bad/link_ends_src/rtl; \
 	expect_fail slvt 'check_slvt: .*FAIL' env LEVEL=slvt_heavy DESIGN=tests/cases/slvt_heavy.v $(OWN_OPENROAD) scripts/check_slvt.tcl; \
 	expect_fail hold_buffers 'FAIL \(.*limit 8%' env LEVEL=hold_heavy DESIGN=tests/cases/hold_heavy.v $(OWN_OPENROAD) scripts/check_hold_buffers.tcl; \
 	expect_fail hold_buffers_unnamed 'FAIL \(.*limit 8%' env LEVEL=hold_delay_cells DESIGN=tests/cases/hold_delay_cells.v \

@@ -348,6 +348,7 @@ module tsu_l1_model
         rise_cycle = cycle;
         initial_pulses = 0;
         credits_to_return = l1_buffers;
+        if (l1_buffers < 1 || l1_buffers > 15) fail($sformatf("testbench: the L1 grants %0d spill credits, 1 to 15 allowed", l1_buffers));
       end
       since = cycle - rise_cycle;
 

@@ -674,18 +674,29 @@ module tsu_tb;
   end
 
   // Check that scan_en changes only while test_clk is stopped, with no
-  // test_clk edge within 0.6 ns of a change
+  // test_clk edge within 2 ns before a change or within 5 ns after it
+  localparam real SCAN_EN_QUIET = 2.0;
+  localparam real SCAN_EN_SETTLE = 5.0;
+
   real last_scan_en_change = -100.0;
+  bit  scan_en_settling = 0;
 
   always @(scan_en) begin
     if ($realtime > 0.0) begin
       last_scan_en_change = $realtime;
-      if ($realtime - last_test_edge < 0.6) fail("scan: scan_en changed right after a test_clk edge");
+      scan_en_settling = 1;
+      if ($realtime - last_test_edge < SCAN_EN_QUIET) begin
+        fail($sformatf("scan: scan_en changed %.2f ns after a test_clk edge, at least %.1f ns", $realtime - last_test_edge, SCAN_EN_QUIET));
+      end
     end
   end
 
-  always @(posedge test_clk) begin
-    if ($realtime - last_scan_en_change < 0.6) fail("scan: test_clk rose right after scan_en changed");
+  always @(test_clk) begin
+    if (scan_en_settling && $realtime - last_scan_en_change < SCAN_EN_SETTLE) begin
+      fail($sformatf("scan: first test_clk edge %.2f ns after scan_en changed, at least %.1f ns",
+                     $realtime - last_scan_en_change, SCAN_EN_SETTLE));
+    end
+    scan_en_settling = 0;
   end
 
   task automatic stop_test_clk();
@@ -713,9 +724,11 @@ module tsu_tb;
     end else if (scan_state == SCAN_CAPTURE) begin
       if (capture_edges < 2 || (capture_edges - 1) % 4 == 0) fail("testbench: capture must stop 1 to 3 edges after a capture edge");
     end
+
+    // Wait 0.1 ns past the quiet time, so that rounding to the time precision cannot land on it
+    if ($realtime - last_test_edge < SCAN_EN_QUIET) #(SCAN_EN_QUIET + 0.1 - ($realtime - last_test_edge));
     take_scan_samples();
     scan_en = value;
-    if (value == 0 && $realtime - last_shift_edge < 5.0) #(5.0 - ($realtime - last_shift_edge));
     #0.3;
     compare_scan_outputs(4'b0000, $sformatf("when scan_en changed to %0d", value));
     if (value == 0) begin
@@ -725,7 +738,9 @@ module tsu_tb;
       scan_state = SCAN_SHIFT;
       next_phase = 0;
     end
-    #0.5;
+
+    // Keep test_clk stopped while scan_en settles
+    #(SCAN_EN_SETTLE - 0.3);
   endtask
 
   task automatic scan_enter();
@@ -740,6 +755,7 @@ module tsu_tb;
     start_edges = 0;
     for (int t = 0; t < TILES; t++) tile_changes[t] = 0;
     top_changes = 0;
+    #(SCAN_EN_SETTLE);
   endtask
 
   task automatic scan_exit();
@@ -1845,6 +1861,138 @@ module tsu_tb;
     finish_run(15000);
   endtask
 
+  // Round robin over the tiles gives each tile the 4 flits of a push in
+  // every 32 flits on the link, about 420 cycles with one L1 buffer, so a
+  // wait of 1000 cycles means that a tile is left out
+  localparam int SHARE_GAP_LIMIT = 1000;
+
+  // Answer with a leaf once the L1 holds 200 entries of the ray, which
+  // leaves room below depth 255 for the flits still on their way
+  localparam int SHARE_DEPTH_LIMIT = 200;
+
+  int unsigned share_gap [TILES];
+
+  // Answer every request of a tile with 8 hit children until a cycle, and
+  // keep the longest time without a request inside the window
+  task automatic answer_spilling(int tile, int unsigned window_begin, int unsigned window_end);
+    int unsigned last_request;
+    int hits;
+    last_request = window_begin;
+    share_gap[tile] = 0;
+    while (cycle < window_end) begin
+      while (request_log[tile].size() > 0) begin
+        request_record_t record;
+        record = request_log[tile].pop_front();
+        if (record.cycle > last_request) begin
+          if (record.cycle - last_request > share_gap[tile]) share_gap[tile] = record.cycle - last_request;
+          last_request = record.cycle;
+        end
+        hits = (u_l1.depth_known[ray_index(tile, record.slot)] < SHARE_DEPTH_LIMIT) ? 8 : 0;
+        node_script[tile].push_back('{node: spread_node(tile, record.slot, 0, hits), at_cycle: record.cycle + 2});
+      end
+      @(posedge clk);
+    end
+    if (window_end - last_request > share_gap[tile]) share_gap[tile] = window_end - last_request;
+  endtask
+
+  // Share the L1's one spill buffer among all tiles, with every push
+  // spilling 7 entries in 4 flits. The credit comes back 4 cycles after its
+  // flit, an even number, so it is free again on the turn of the row that
+  // spent it. +buffers and +round_trip change the L1 for a sweep.
+  task automatic test_spill_share();
+    int unsigned released;
+    int unsigned window_begin;
+    int unsigned window_end;
+    int unsigned flits [TILES];
+    int unsigned total;
+    int round_trip;
+    string counts;
+    string gaps;
+
+    // Set up the L1 with its credit and fill round trip
+    if (!$value$plusargs("buffers=%d", l1_buffers)) l1_buffers = 1;
+    if (!$value$plusargs("round_trip=%d", round_trip)) round_trip = 4;
+    if (round_trip < 2 || round_trip > 8) fail($sformatf("testbench: a round trip of %0d cycles, 2 to 8 allowed", round_trip));
+    l1_latency_min = round_trip - 1;
+    l1_latency_max = round_trip - 1;
+    fill_latency_min = 0;
+    fill_latency_max = 0;
+    update_pct = 0;
+    note($sformatf("the L1 has %0d spill buffers and returns each credit and fill %0d cycles after its flit", l1_buffers, round_trip));
+    power_on();
+    released = u_l1.rise_cycle;
+
+    // Start slot 0 of every tile in one cycle
+    for (int t = 0; t < TILES; t++) manual_tile[t] = 1;
+    log_flits = 1;
+    spill_log.delete();
+    if (cycle >= released + 151) fail("testbench: power-on took past cycle 151 after the release");
+    for (int t = 0; t < TILES; t++) node_script[t].push_back('{node: spread_node(t, 0, 1, 8), at_cycle: released + 152});
+
+    // Spill on every push until the window ends
+    note("every tile starts slot 0, and every request is answered 2 cycles later with 8 hit children");
+    window_begin = released + 500;
+    window_end = released + 2500;
+    tiles_done = 0;
+    for (int t = 0; t < TILES; t++) begin
+      automatic int tile = t;
+      fork
+        begin
+          answer_spilling(tile, window_begin, window_end);
+          tiles_done++;
+        end
+      join_none
+    end
+    wait (tiles_done == TILES);
+
+    // Count the spill writes of each tile in the window
+    foreach (flits[t]) flits[t] = 0;
+    foreach (spill_log[index]) begin
+      if (spill_log[index].flit.kind == KIND_SPILL && spill_log[index].cycle >= window_begin && spill_log[index].cycle < window_end) begin
+        flits[spill_log[index].flit.tile]++;
+      end
+    end
+    counts = "";
+    gaps = "";
+    total = 0;
+    for (int t = 0; t < TILES; t++) begin
+      counts = {counts, $sformatf(" %0d", flits[t])};
+      gaps = {gaps, $sformatf(" %0d", share_gap[t])};
+      total += flits[t];
+    end
+    note($sformatf("spill writes by tile in cycles 500 to 2500 after the release:%s", counts));
+    note($sformatf("longest wait for a request by tile:%s", gaps));
+    for (int t = 0; t < TILES; t++) begin
+      if (flits[t] == 0) begin
+        fail($sformatf("spill share: tile %0d sent no spill write in 2000 cycles", t));
+      end else if (flits[t] * 2 * TILES < total) begin
+        fail($sformatf("spill share: tile %0d sent %0d of %0d spill writes, under half an equal share", t, flits[t], total));
+      end
+      if (share_gap[t] > SHARE_GAP_LIMIT) fail($sformatf("spill share: tile %0d slot 0 waited %0d cycles for a request", t, share_gap[t]));
+    end
+    log_flits = 0;
+    spill_log.delete();
+
+    // Pop and refill every ray to the end
+    note("answering with leaves until every ray retires");
+    tiles_done = 0;
+    for (int t = 0; t < TILES; t++) begin
+      automatic int tile = t;
+      fork
+        begin
+          answer_until_retired(tile, 0);
+          tiles_done++;
+        end
+      join_none
+    end
+    wait (tiles_done == TILES);
+    for (int t = 0; t < TILES; t++) begin
+      manual_tile[t] = 0;
+      script_accept_cycle[t].delete();
+    end
+    finish_run(8000);
+  endtask
+
   // Start every slot of one tile with no hit child, a node every cycle or
   // every other cycle, while no other tile retires. The tile's one-entry
   // retire buffer in the top empties in the cycle after it fills while the
@@ -2630,6 +2778,7 @@ module tsu_tb;
       "throughput":    begin watchdog_ns = 30000.0; test_throughput(); end
       "virus":         begin watchdog_ns = 40000.0; test_virus(); end
       "spill":         begin watchdog_ns = 60000.0; test_spill(); end
+      "spill_share":   begin watchdog_ns = 30000.0; test_spill_share(); end
       "backpressure":  begin watchdog_ns = 60000.0; test_backpressure(); end
       "ring":          begin watchdog_ns = 80000.0; test_ring(); end
       "reset":         begin watchdog_ns = 150000.0; test_reset(); end
