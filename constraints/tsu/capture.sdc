@@ -14,7 +14,10 @@ source $constraints/phase_clocks.sdc
 set_case_analysis 1 [get_ports scan_mode]
 
 # Capture through the data inputs of every scan flop, and the capture counter in shift_phase
-set_case_analysis 0 [get_ports scan_en]
+# Sign-off leaves scan_en free and times its tree instead, at the end of this file.
+if {![info exists ::SIGNOFF_MODE]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Environment
 source $constraints/../common/derate.sdc
@@ -38,3 +41,15 @@ source $constraints/link_ports.sdc
 source $constraints/ring_ports.sdc
 source $constraints/reset_ports.sdc
 source $constraints/scan_ports.sdc
+
+# Scan enable in sign-off
+# The whole tree, the tiles' own included, settles within the 5000 ps that test_clk stays stopped after
+# scan_en changes. scan_en changes no sooner than 2 ns after the last test_clk edge, which is over 1000 ps
+# after that edge reaches the registers, so the tree needs no hold buffers.
+if {[info exists ::SIGNOFF_MODE]} {
+  set scan_en_mode capture
+  set scan_en_settle 5000
+  set minimum_input 1000
+  source $constraints/../common/scan_enable.sdc
+  source $constraints/phase_select.sdc
+}

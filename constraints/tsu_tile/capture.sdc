@@ -7,7 +7,10 @@ source /opt/signoff/sdc.tcl
 source $constraints/scan_clk.sdc
 
 # Capture through the data inputs of every scan flop
-set_case_analysis 0 [get_ports scan_en]
+# Sign-off leaves scan_en free and times its tree instead, at the end of this file.
+if {![info exists ::SIGNOFF_MODE]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Environment
 source $constraints/../common/derate.sdc
@@ -23,3 +26,11 @@ set outside(scan_clk) [at_mean_arrival scan_clk]
 source $constraints/core_ports.sdc
 source $constraints/ring_ports.sdc
 source $constraints/scan_ports.sdc
+
+# Scan enable in sign-off
+# The tile's own tree takes at most 1000 ps of the time that test_clk stays stopped after scan_en changes.
+if {[info exists ::SIGNOFF_MODE]} {
+  set scan_en_settle 1000
+  set minimum_input 20
+  source $constraints/../common/scan_enable.sdc
+}
