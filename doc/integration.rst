@@ -148,7 +148,12 @@ mode           ``scan_mode``   ``scan_en``   clocks
 =============  ==============  ============  ====================================
 
 ``scan_mode`` is static in every mode. ``scan_en`` may change only while
-``test_clk`` is stopped. Sign-off's clock check of the first-pass top gives
+``test_clk`` is stopped, no sooner than 2 ns after the last edge, and
+``test_clk`` then stays stopped for at least 5 ns. Sign-off times the
+``scan_en`` tree in ``shift`` and ``capture`` from the port to every sink
+within those 5 ns, counted from the end of the port's 2 ns budget, and each
+tile's own tree from its pin within 1 ns.
+Sign-off's clock check of the first-pass top gives
 a latency of 836.7 ps, a skew of 253.6 ps and a port skew of 46.3 ps (run
 record "Top sign-off, first full run").
 
@@ -218,6 +223,10 @@ these rules:
 * Grant the block its spill credits no earlier than cycle 24 after
   ``rst_n`` rises, one pulse for each of your buffers, at most 15.
 * Never split a ring packet across a ring reset.
+* Send the first ring word no earlier than ``ring_clk`` cycle 6 after
+  ``ring_rst_n`` rises.
+* Do not rely on a hit update before ``clk`` cycle 7 after ``rst_n`` rises,
+  which may be ignored.
 
 The testbench's outside model keeps the reset rule and the hit update rule
 and asserts both. TSU interface, section Resets and section Credits and
@@ -232,7 +241,9 @@ on phase 0. Tile t holds chains 8t + 9 to 8t + 16, one for each of its own
 phase. The scan flop is SDFHx1, whose only output is inverted, so chains
 invert.
 
-You shift by ``test_clk`` edges, in this order:
+With ``scan_mode`` and ``scan_en`` low, give ``test_clk`` at least 3 edges.
+This clears the phase generator, which no other reset reaches. Then you
+shift by ``test_clk`` edges, in this order:
 
 #. With ``test_clk`` stopped, set ``scan_mode`` and ``scan_en`` to 1.
    Phase 0 first rises on the third ``test_clk`` edge, phases 1, 2 and 3 on
@@ -289,11 +300,12 @@ the ``clk`` tree and the ``ring_clk`` tree, which are balanced to each other
 only within their skew. The top keeps each tree's registers together in a
 chain, the ``clk`` registers first, and puts a lockup latch (DLLx1, named
 ``lockup_chain<k>_<n>``) on the launching register's clock at each step from
-the ``clk`` tree to the ``ring_clk`` tree. The latch holds the bit until the
-falling edge, which gives that step half a phase cycle of hold margin. The
-tile balances its ring tree to its core tree and has no lockup latches.
-The latch adds no shift position, because it passes the bit on while its
-clock is low, before the next edge.
+the ``clk`` tree to the ``ring_clk`` tree. The latch holds the bit until its
+clock falls, 1.25 ns after the launching edge, which gives that step the
+phase's high time (1.25 ns) of hold margin, less the skew between the
+branches. The tile balances its ring tree to its core tree and has no
+lockup latches. The latch adds no shift position, because it passes the bit
+on while its clock is low, before the next edge.
 
 The first-pass top was stitched before the lockup latches were added. Its
 summaries show 36 tree changes in phase 0 (16 of them in the top's own

@@ -46,6 +46,8 @@ Normal operation
    children as in step 2.
 #. When a ray's stack is empty, nothing is spilled and no refill read is
    outstanding, the tile retires it on the retire port. The slot is then free.
+   At the top, the slot is free from the cycle in which its retire shows at
+   ``retire_valid``.
 
 When a push overflows the 8-entry stack, the oldest entries are spilled to
 the L1 over the spill link. When the stack drains to the refill threshold,
@@ -97,8 +99,9 @@ port                     dir    width   description
 
 A node is accepted in a cycle in which ``node<t>_valid`` and
 ``node<t>_ready`` are both high. ``node<t>_ready`` is the output of a tile
-register and does not depend on ``node<t>_valid``. Input budget 400 ps,
-output budget 400 ps.
+register and does not depend on ``node<t>_valid``. A node that has not been
+accepted may be withdrawn or changed. Input budget 400 ps, output budget
+400 ps.
 
 Requests, retires and hit updates, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,6 +251,12 @@ Each receiver then grants its buffers as credits:
   than cycle 24 after ``rst_n`` rises at the port, and for at most 15
   buffers.
 
+The block offers its spill credits to the two rows of tiles in alternate
+cycles, and to the tiles of a row round robin. When exactly one credit is
+free in the turn of the row that took the last grant, it is left to the
+other row if a tile there has a flit waiting, so the flits of every waiting
+tile leave for any grant of 1 to 15 buffers and any round trip.
+
 Node port rules
 ---------------
 
@@ -265,6 +274,10 @@ node for a slot of ``RAYS`` or above              node dropped,
                                                   ``SLOT_RANGE`` set
 start with no hit child                           the ray starts and retires
 ================================================  ===========================
+
+A node's slot is checked, and its ``STATUS`` bit set, when the node leaves
+the tile's input register, 2 cycles after it is accepted, or later if the
+push stage has stalled. The state of that cycle decides the outcome.
 
 Latency. A node accepted in cycle 0 whose ray is not stalled gives its
 request at the ``req<t>`` port in cycle 7 when its top entry is not culled.
@@ -369,16 +382,25 @@ logic leaves reset, ``node<t>_ready``, ``req<t>_valid``, ``retire_valid``,
 ``spill_valid`` and ``fill_credit`` are low, and ``hit_valid``,
 ``fill_valid`` and ``spill_credit`` are ignored. Every
 ``node<t>_ready`` is high by cycle 7 after ``rst_n`` rises, the cycle after
-the logic has left reset at the latest. Ring accesses
-to a tile are not served while its core logic is in reset, nor in the first 3
-``ring_clk`` cycles after it leaves reset, while the tile's ring side learns
-of the release through its synchronizer. The refill
-threshold lives in the ring domain and keeps its value through a core reset.
-The core uses the reset value 4 until it has taken the threshold again,
-within 32 ``clk`` cycles plus 8 ``ring_clk`` cycles after ``rst_n`` rises.
+the logic has left reset at the latest. A hit update before ``clk`` cycle 7
+after ``rst_n`` rises may be ignored.
+
+The tile's ring side learns of the core reset through a two-flop
+``ring_clk`` synchronizer. Ring accesses to a tile are therefore not served
+from 3 ``ring_clk`` cycles after its core logic enters reset until 2
+``ring_clk`` cycles after it leaves reset, and are served from 3 ``ring_clk``
+cycles after it leaves reset. An access whose header reaches the tile in the
+first 3 ``ring_clk`` cycles after its core logic enters reset may still be
+served, and a read then returns a value from before the reset or zero.
+The refill threshold lives in the ring domain and keeps its value through a
+core reset. The core uses the reset value 4 until it has taken the threshold
+again, within 32 ``clk`` cycles plus 8 ``ring_clk`` cycles after ``rst_n``
+rises.
 
 From 6 ``ring_clk`` cycles after ``ring_rst_n`` falls until the ring leaves
 reset, ``ring_out_valid`` is low and ring words at ``ring_in`` are dropped.
+Send the first ring word no earlier than ``ring_clk`` cycle 6 after
+``ring_rst_n`` rises.
 After a ring reset, reads of ``STATUS`` and ``NODE_COUNT`` may return 0 for
 up to 8 ``ring_clk`` cycles, until the ring domain's copy is renewed. A
 ``STATUS`` clear whose data word the tile took before ``ring_rst_n`` fell
@@ -417,9 +439,11 @@ bits    field         meaning
 3:0     ``address``   register address
 ======  ============  =====================================================
 
-The target tile serves the access if its core logic is out of reset. It sets
-``ack``, writes the data word into the register for a write, and replaces the
-data word with the register's value for a read. A packet for a tile that
+The target tile serves the access if its core logic is out of reset, within
+the cycles given in section Resets. It decides at the header whether it
+serves a packet, and handles the data word as decided. It sets ``ack``,
+writes the data word into the register for a write, and replaces the data
+word with the register's value for a read. A packet for a tile that
 does not serve it leaves with ``ack`` clear and its data unchanged. A write
 never changes the data word. An address with no register is served with
 ``ack`` set, reads as zero and ignores a write.
@@ -431,8 +455,8 @@ Tile registers
 address  register              access  reset  description
 =======  ====================  ======  =====  ================================
 0        ``ID``                RO      --     ``{9'b0, RAYS[3:0], tile[2:0]}``
-1        ``REFILL_THRESHOLD``  RW      4      bits 2:0. A write above 6
-                                              stores 6.
+1        ``REFILL_THRESHOLD``  RW      4      bits 2:0. A write whose 16-bit
+                                              data word is above 6 stores 6.
 2        ``STATUS``            RW1C    0      sticky error bits, cleared by
                                               writing 1
 3        ``NODE_COUNT``        RO      0      nodes accepted, wrapping
@@ -462,9 +486,15 @@ cycles plus 4 ``clk`` cycles before, the clear takes effect in the core
 within 1 ``ring_clk`` cycle plus 4 ``clk`` cycles after the tile takes the
 write's data word. An event at a port from then on sets its bit again, and
 the bit stays set until the next clear. An event between the data word and
-that bound may or may not be cleared. At the nominal clock rates the bound
-has passed when the write leaves ``ring_out``, so a driver can clear a bit,
-start new work and know that every error of the new work is kept.
+that bound may or may not be cleared. An event at a port before the data
+word is cleared, unless its node or fill reaches the tile's check no
+earlier than the cycle in which the clear takes effect (behind a stalled
+push, for example). It may then be kept. At the nominal clock rates the
+bound has passed when the write leaves ``ring_out``, so a driver can clear a
+bit, start new work and know that every error of the new work is kept.
+
+The bounds in ``clk`` and ``ring_clk`` cycles in this document hold for any
+``ring_clk`` period of at least 3.5 ``clk`` periods.
 
 Scan
 ----
@@ -492,10 +522,12 @@ Shift and capture sequence
 
 The phase generator runs on ``test_clk``. It is held in reset while
 ``scan_mode``, synchronized by two ``test_clk`` edges, is low, and all
-phases are then low. In shift, phase k is high for one ``test_clk`` cycle in
-every four and rises on the edge after phase k - 1's. In capture every phase
-is high for one cycle in four, all together. You drive the sequence by
-``test_clk`` edges:
+phases are low once ``test_clk`` has given 3 edges with ``scan_mode`` low.
+In shift, phase k is high for one ``test_clk`` cycle in every four and rises
+on the edge after phase k - 1's. In capture every phase is high for one
+cycle in four, all together. You drive the sequence by ``test_clk`` edges.
+With ``scan_mode`` and ``scan_en`` low, give ``test_clk`` at least 3 edges.
+This clears the phase generator, which no other reset reaches. Then:
 
 #. With ``test_clk`` stopped, set ``scan_mode`` and ``scan_en`` to 1. Phase 0
    first rises on the third ``test_clk`` edge, phase 1 on the fourth, phase 2
@@ -513,9 +545,12 @@ is high for one cycle in four, all together. You drive the sequence by
    and shifting restarts with every chain in step.
 
 ``scan_en`` may change only while ``test_clk`` is stopped, and it must be
-low whenever ``scan_mode`` is low. The generator takes ``scan_en`` without
-synchronizing it. The testbench asserts both rules and the 5 ns before the
-capture edge.
+low whenever ``scan_mode`` is low. Change ``scan_en`` no sooner than 2 ns
+after the last ``test_clk`` edge, and then keep ``test_clk`` stopped for at
+least 5 ns, so that every scan flop, clock gate and phase select has the new
+value before the next edge. The generator takes
+``scan_en`` without synchronizing it. The testbench asserts these rules and
+the 5 ns before the capture edge.
 
 Tile ports
 ----------
@@ -569,6 +604,9 @@ cycles, bits 63:0 first. A tile sends a spill flit only with a flit credit
 from its chain stage, which grants 2 credits after reset. The tile grants
 its chain stage 2 fill flit credits after reset and returns one for each fill
 that has landed or been dropped.
+
+An update at the tile's ``hit_valid`` in cycle m is used by every pop from
+cycle m + 2.
 
 At the tile a request or a retire moves in a cycle in which valid and ready
 are both high. The top's ``req_ready`` and ``retire_ready`` are registers.
