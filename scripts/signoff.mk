@@ -172,13 +172,13 @@ own-checks-bad: $(OWN)/tsu_tile_placed.v $(TILE_CHAIN_MAP)
 		else echo "$$name: failed as expected: $$(grep -E "$$reason" $(OWN)/bad/$$name.log | tail -n 1 | cut -c 1-160)"; fi; }; \
 	expect_fail scan_shift 'mismatch' tclsh scripts/scan_shift.tcl -level tsu_tile -work $(OWN)/bad/scan_shift \
 		-netlist $(OWN)/tsu_tile_placed.v -map $(OWN)/bad/chain_map_swapped.csv -threads $(OWN_THREADS); \
-	expect_fail reset_x 'reset_x: .*FAIL' tclsh scripts/reset_x.tcl -work $(OWN)/bad/reset_x -netlist tests/cases/reset_x_tile_unknown.v; \
+	expect_fail reset_x 'reset_x: tsu FAIL \(' tclsh scripts/reset_x.tcl -work $(OWN)/bad/reset_x -netlist tests/cases/reset_x_tile_unknown.v; \
 	rm -rf $(OWN)/bad/link_ends_src; mkdir -p $(OWN)/bad/link_ends_src/rtl; \
 	cp rtl/spill_link_end.sv rtl/fill_link_end.sv $(OWN)/bad/link_ends_src/rtl; \
 	patch -s -d $(OWN)/bad/link_ends_src -p1 < tests/cases/link_end_signed_index.patch || failed="$$failed link_ends_patch"; \
 	expect_fail link_ends 'link_ends: FAIL \(spill_link_end_tb fill_link_end_tb\)' tclsh scripts/link_ends.tcl \
 		-work $(OWN)/bad/link_ends -sources $(OWN)/bad/link_ends_src/rtl; \
-	expect_fail slvt 'check_slvt: .*FAIL' env LEVEL=slvt_heavy DESIGN=tests/cases/slvt_heavy.v $(OWN_OPENROAD) scripts/check_slvt.tcl; \
+	expect_fail slvt 'check_slvt: slvt_heavy FAIL \(' env LEVEL=slvt_heavy DESIGN=tests/cases/slvt_heavy.v $(OWN_OPENROAD) scripts/check_slvt.tcl; \
 	expect_fail hold_buffers 'FAIL \(.*limit 8%' env LEVEL=hold_heavy DESIGN=tests/cases/hold_heavy.v $(OWN_OPENROAD) scripts/check_hold_buffers.tcl; \
 	expect_fail hold_buffers_unnamed 'FAIL \(.*limit 8%' env LEVEL=hold_delay_cells DESIGN=tests/cases/hold_delay_cells.v \
 		$(OWN_OPENROAD) scripts/check_hold_buffers.tcl; \
@@ -198,9 +198,9 @@ own-checks-bad: $(OWN)/tsu_tile_placed.v $(TILE_CHAIN_MAP)
 		EXTRA_LEF=tests/cases/tsu_tile_scan_pins.lef $(OWN_OPENROAD) flow/common/chain_map.tcl; \
 	expect_fail chain_latch 'has no lockup latch' env $(CHAIN_TEST_ENV) DESIGN_NAME=tsu \
 		BUILD_DIR=$(OWN)/bad/chain_latch CHAIN_NETLIST=tests/cases/chain_latch_skipped.v $(OWN_OPENROAD) flow/common/chain_map.tcl; \
-	expect_fail utilization 'check_utilization: .*FAIL' env LEVEL=tsu_tile SCAN_DESIGN=$(TILE_BUILD)/4_scan.odb \
+	expect_fail utilization 'check_utilization: tsu_tile FAIL \(' env LEVEL=tsu_tile SCAN_DESIGN=$(TILE_BUILD)/4_scan.odb \
 		DESIGN=tests/cases/tile_core_large.def $(OWN_OPENROAD) scripts/check_utilization.tcl; \
-	expect_fail channels 'check_channels: .*FAIL' env LEVEL=tsu DESIGN=tests/cases/top_wide_channel.def \
+	expect_fail channels 'check_channels: tsu FAIL \(' env LEVEL=tsu DESIGN=tests/cases/top_wide_channel.def \
 		EXTRA_LEF=tests/cases/tsu_tile_outline.lef $(OWN_OPENROAD) scripts/check_channels.tcl; \
 	expect_fail flat_timing_limits 'boundary column 0 +FAIL' env $(FLAT_TEST_ENV) TOP_SPEF_DIR=tests/cases/flat_timing_top_spef \
 		sta -no_init -exit -threads 1 scripts/flat_timing.tcl; \
