@@ -14,6 +14,11 @@ gds = "build/tsu/final.gds"
 name = "tsu_tile"
 lef = "build/tsu_tile/views/tsu_tile.lef"
 gds = "build/tsu_tile/final.gds"
+# Each copy draws the power of the tile's run of the same workload. The
+# tile's scan-shift run judges only bench, power and IR, which the tool does
+# not take as the tile's run, so the scan-shift configuration states that
+# run's power in power.macro_mw.
+report = "$tile_run/report.json"
 lib = { slow = "build/tsu_tile/views/tsu_tile_slow.lib", typical = "build/tsu_tile/views/tsu_tile_typical.lib", fast = "build/tsu_tile/views/tsu_tile_fast.lib" }
 
 # Timing modes
@@ -87,13 +92,6 @@ modes = ["func"]
 reason = "the functional SDC cuts the scan inputs, since scan_en is low in functional mode and a tile's scan input then reaches only the unselected SI pin of its chain's first flop"
 
 [[crossing]]
-scheme = "other"
-from = ["u_ring_master.chain_out_valid"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "chain 4 ends on the ring master's ring_clk register; the functional SDC cuts the scan outputs, since scan_en is low in functional mode and scan_out carries no data, and in shift the register runs on phase 0 with the rest of its chain"
-
-[[crossing]]
 scheme = "static"
 from = ["scan_mode"]
 reason = "scan_mode is static in every mode, and its synchronizer in shift_phase only orders the first phase edges"
@@ -102,7 +100,7 @@ reason = "scan_mode is static in every mode, and its synchronizer in shift_phase
 [[allow]]
 what = "latch"
 names = ["lockup_chain*"]
-reason = "each top chain that passes from one clock branch to another (the clk and ring_clk trees, and each tile column's branch of them) does so through a lockup latch on the launching flop's clock, which holds the shifted bit for half a phase cycle"
+reason = "each top chain that passes from one clock branch to another (the clk and ring_clk trees, and each tile column's branch of them) does so through a lockup latch on the launching flop's clock, which holds the shifted bit until the phase falls, 1.25 ns after the launching edge"
 
 # Inputs that the interface leaves unused
 [[allow]]
