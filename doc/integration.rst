@@ -268,9 +268,9 @@ The chain maps are traced on the final databases of both levels, one file
 for each phase. ``chain_summary_phase<k>.csv`` has one row for each chain.
 The repository keeps the summaries in ``doc/chain_maps``, written by
 ``scripts/write_chain_summary.tcl`` from the final database of the make
-build of commit 5d0acb2 (run record "Top with the closing run's causes
-fixed"; phases 1 to 3 are unchanged since the pin buffer trial, and phase
-0 changed with the stitching of the synchronizers' first stages); sign-off's
+build of commit 568ed84 (run record "Top with the link-end mends"; phases
+1 to 3 are unchanged since the pin buffer trial, and phase 0 changed with
+the move of the top's reset register, 63 lockup latches); sign-off's
 ``rebuilt`` check holds them equal to each new build. Their columns:
 
 ====================  ===============================================================

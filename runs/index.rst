@@ -57,6 +57,10 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top with the causes fixed`_           top     global rt   -40.7     -657      -23.2 FF   658       --     5,526
 `Top with the causes fixed`_           top     route       -49.3     -834      -3.4 FF    0         0      5,574
 `Top with the causes fixed`_           top     sign-off    -27.3     -232      -0.6 FF    0         0      5,591
+`Top with the link-end mends`_         tile    sign-off    +10.0     0.0       +8.0 FF    0         0      4,613
+`Top with the link-end mends`_         top     global rt   -94.8     -4,191    -57.4 FF   0         --     5,395
+`Top with the link-end mends`_         top     route       -1,201.5  -38,943   +5.8       0         0      5,461
+`Top with the link-end mends`_         top     sign-off    -396.5    -4,674    -4.5 FF    0         --     5,507
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst
@@ -88,3 +92,4 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 .. _Top closing-run preparation: top_closing_preparation.rst
 .. _Closing run: closing_run.rst
 .. _Top with the causes fixed: top_causes_build.rst
+.. _Top with the link-end mends: top_link_ends_build.rst
