@@ -40,32 +40,32 @@ below names its run and commit.
   old RTL and pass now (842db99). Sign-off times the `scan_en` tree from
   the port in `shift` and `capture` at both levels, within the 5 ns that
   `test_clk` stays stopped after `scan_en` changes (857e8ab).
-- **Top: latest make build, not signed off.** Commits 842db99 to 568ed84 (run record "Top with
-  the link-end mends"): `make top-gds` with `TOP_ROUTED=9_fix` (one last
-  round) from synthesis on a new machine routed clean (0 global-route
-  overflow, 0 router violations). `signoff run signoff/tsu.toml --record`
-  was run without its slowest checks, for time (`--only` lock, structure,
-  crossings, placement, grid, routing, parasitics, corners, slack, clocks,
-  electrical, sdc, constrained, exceptions, rebuilt, levels, power, ir;
-  DRC, LVS, antenna, gatesim, equiv, rtl, mutants and the bench not run).
-  Failed: setup -396.5 ps at SS in `func` (94 endpoints, tile 6's retire
-  and request outputs and the spill chain's column 3 stage, behind
-  last-round repeaters on wires of up to 105 fF) and -261.2 ps at SS in
-  `shift`, hold -4.5 ps at FF in `capture` (one tile 7 input), 48 slew
-  pins (worst 1.858 ns) and port-register skew 53.6 ps at SS (limit 50,
-  `u_node_retime3`). Crossings failed on one entry that
-  matched nothing once chain 4 no longer ended on a `ring_clk` register;
-  with the entry removed, crossings pass (rerun). Passed: lock, structure, placement,
-  grid, routing, parasitics, corners, power, IR drop, constrained,
-  exceptions, sdc, levels and rebuilt; the verdict is SIGNOFF FAIL, 14
-  passed. The
-  core reset's fan-out now meets setup, and the hold buffers fell to
-  15.35% (17.16% before; own check). 41.62 mW on the virus, IR
-  drop 1.53% on VDD and 1.65% on VSS; in scan shift, with every tile at its
-  own shift power, 63.45 mW and 1.39% on VDD, 1.31% on VSS (1.59% and
-  1.50% with the tile's own drop, under 3% at 1.25 times the power). Own
-  checks: chain map, the top's scan shift through all 73 chains, reset,
-  SLVT and channels pass; flat timing was not run, for time.
+- **Top: latest make build, not signed off.** Commits 842db99 to 568ed84
+  (run record "Top with the link-end mends"): `make top-gds` with
+  `TOP_ROUTED=9_fix` (one last round) from synthesis on a new machine
+  routed clean (0 global-route overflow, 0 router violations). `signoff
+  run signoff/tsu.toml --record` was run without its slowest checks, for
+  time (`--only` lock, structure, crossings, placement, grid, routing,
+  parasitics, corners, slack, clocks, electrical, sdc, constrained,
+  exceptions, rebuilt, levels, power, ir; DRC, LVS, antenna, gatesim,
+  equiv, rtl, mutants and the bench not run). Failed: setup -396.5 ps at
+  SS in `func` (94 endpoints, tile 6's retire and request outputs and the
+  spill chain's column 3 stage, behind last-round repeaters on wires of up
+  to 105 fF) and -261.2 ps at SS in `shift`, hold -4.5 ps at FF in
+  `capture` (one tile 7 input), 48 slew pins (worst 1.858 ns) and
+  port-register skew 53.6 ps at SS (limit 50, `u_node_retime3`). Crossings
+  failed on one entry that matched nothing once chain 4 no longer ended on
+  a `ring_clk` register; with the entry removed, crossings pass (rerun).
+  Passed: lock, structure, placement, grid, routing, parasitics, corners,
+  power, IR drop, constrained, exceptions, sdc, levels and rebuilt; the
+  verdict is SIGNOFF FAIL, 14 passed. The core reset's fan-out now meets
+  setup, and the hold buffers fell to 15.35% (17.16% before; own check).
+  41.62 mW on the virus, IR drop 1.53% on VDD and 1.65% on VSS; in scan
+  shift, with every tile at its own shift power, 63.45 mW and 1.39% on
+  VDD, 1.31% on VSS (1.59% and 1.50% with the tile's own drop, under 3% at
+  1.25 times the power). Own checks: chain map, the top's scan shift
+  through all 73 chains, reset, SLVT and channels pass; flat timing was
+  not run, for time.
   <img src="runs/images/tsu_link_ends_build.png" width="480" alt="Routed tsu top of the make build with the link-end mends">
 - **Previous make build** (5d0acb2, one last round, run record "Top with
   the closing run's causes fixed"): SIGNOFF FAIL, 24 passed; setup -27.3
