@@ -296,6 +296,302 @@ proc clock_buffer_before { pins master location prefix } {
   return $inst
 }
 
+# Gap of each column's tiles against its top registers in capture less
+# that in func, at each balance corner, in ps: the arrival of the capture
+# pulse at the column's tile muxes, through the column's phase mux, against
+# its arrival at the column's top mux through phase 0's, less clk's arrival
+# at the same two muxes. The cells after the muxes are common to all
+# modes, so a column whose gap is zero has its capture offset equal to its
+# func offset, which the balance set; a negative gap brings the tiles
+# earlier in capture than in func. The probe clock starts at the pulse
+# register's output, since the functional constraints carry no clock
+# there; it passes the phase muxes as capture does, with scan_en held low.
+# On the routed database of the link-end build the phase trims of the tree
+# stage no longer held: column 3's phase reached its muxes 23.5 ps before
+# phase 0 at SS (5.5 ps after on the tree stage's estimates), capture
+# offsets at FF were 7.6 to 36.5 ps, and the capture session put 276 hold
+# cells on tile outputs, most of them beside tile 6's north edge, where
+# the ECO route then took some of their nets 580 um round.
+proc phase_mode_gaps {} {
+  global balance_corners
+  set pulse ""
+  foreach iterm [[[[[ord::get_db_block] findInst u_shift_phase/u_phase_mux0/u_mux] findITerm A2] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set pulse [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if { $pulse eq "" } {
+    error "no driver of the capture pulse at u_shift_phase/u_phase_mux0"
+  }
+  create_clock -name probe_capture -period 5000 $pulse
+  set_propagated_clock [get_clocks probe_capture]
+  sta::worst_slack_cmd max
+  set gaps {}
+  foreach column {0 1 2 3} {
+    foreach corner $balance_corners {
+      set phase [expr { [probe_arrival [get_pins u_clk_mux_col$column/u_mux/B2] probe_capture $corner] \
+        - [probe_arrival [get_pins [top_mux $column]/B2] probe_capture $corner] }]
+      set clk [expr { [probe_arrival [get_pins u_clk_mux_col$column/u_mux/A2] clk $corner] \
+        - [probe_arrival [get_pins [top_mux $column]/A2] clk $corner] }]
+      dict lappend gaps $column [expr { $phase - $clk }]
+    }
+  }
+  delete_clock [get_clocks probe_capture]
+  sta::worst_slack_cmd max
+  return $gaps
+}
+
+# Set each column's test-mode gap (phase_mode_gaps) near zero on extracted
+# wires, with delay buffers ahead of the phase inputs of the later side's
+# muxes: the column's two tile muxes where the tiles come early, its two
+# top muxes where the top registers do. Buffers are added one at a time,
+# the last of them sized from BUFx2 up, while the worse corner's gap
+# shrinks; their short nets beside the muxes have no wire until routed.
+proc even_routed_phase_taps { tolerance_ps } {
+  set cells {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12}
+  set gaps [phase_mode_gaps]
+  foreach column {0 1 2 3} {
+    set before [dict get $gaps $column]
+    set worst [tcl::mathfunc::max {*}[lmap value $before { expr { abs($value) } }]]
+    if { $worst <= $tolerance_ps } {
+      puts [format "step: column %d test-mode gap %.1f ps at SS and %.1f ps at FF, kept" $column {*}$before]
+      continue
+    }
+    if { [lindex $before 0] < 0 } {
+      set muxes [list u_clk_mux_col$column/u_mux u_ring_clk_mux_col$column/u_mux]
+      set prefix column${column}_phase_eco
+    } else {
+      set muxes [list [top_mux $column] [top_mux $column ring_clk]]
+      set prefix column${column}_phase0_eco
+    }
+    # One buffer a net: the phase trims of the tree stage may have put the
+    # two muxes' phase inputs on nets of their own
+    set groups [dict create]
+    foreach name $muxes {
+      set iterm [[[ord::get_db_block] findInst $name] findITerm B2]
+      dict lappend groups [[$iterm getNet] getName] [get_pins $name/B2]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set added {}
+    set best_gap $worst
+    set best_gaps $before
+    while { [llength $added] < 4 } {
+      set insts {}
+      set next [dict create]
+      set slot 0
+      dict for {net pins} $groups {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] x y
+        set location [list [expr { $x / double($dbu) - 1.5 - 0.6 * [llength $added] }] \
+          [expr { $y / double($dbu) + 0.27 * $slot }]]
+        set inst [clock_buffer_before $pins BUFx2_ASAP7_75t_L $location $prefix]
+        lappend insts $inst
+        dict set next [[[$inst findITerm A] getNet] getName] [get_pins [$inst getName]/A]
+        incr slot
+      }
+      set kept ""
+      foreach cell $cells {
+        foreach inst $insts {
+          replace_cell [get_cells [$inst getName]] ${cell}_ASAP7_75t_L
+        }
+        set trial [dict get [phase_mode_gaps] $column]
+        set gap [tcl::mathfunc::max {*}[lmap value $trial { expr { abs($value) } }]]
+        if { $gap < $best_gap } {
+          set kept $cell
+          set best_gap $gap
+          set best_gaps $trial
+        }
+      }
+      if { $kept eq "" } {
+        foreach inst $insts {
+          remove_clock_buffer $inst
+        }
+        break
+      }
+      foreach inst $insts {
+        replace_cell [get_cells [$inst getName]] ${kept}_ASAP7_75t_L
+      }
+      lappend added $kept
+      set groups $next
+      if { $best_gap <= $tolerance_ps } {
+        break
+      }
+    }
+    puts [format "step: column %d test-mode gap %.1f ps at SS and %.1f ps at FF before, %.1f and %.1f after, buffers ahead of %s: %s" \
+      $column {*}$before {*}$best_gaps [join $muxes " and "] [expr { [llength $added] ? [join $added ", "] : "none" }]]
+  }
+}
+
+# Take out a buffer that clock_buffer_before put in: its loads go back to
+# its input net
+proc remove_clock_buffer { inst } {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Clock pins of the top's clk registers on port paths: the registers that
+# a functional input port reaches through logic alone, and those that
+# reach a functional output port so. The clock, scan, mode and reset ports
+# are left out: their paths are bounded by set_max_delay or false, which
+# port skew leaves out too. Walked in the database, since the timer's
+# get_fanin stops this build with a crash.
+proc port_register_pins {} {
+  set block [ord::get_db_block]
+  set skip {clk ring_clk test_clk scan_mode scan_en scan_in* scan_out* rst_n ring_rst_n}
+  set sequential [dict create]
+  foreach cell [all_registers -cells] {
+    dict set sequential [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  set registers [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set name [regsub {\[.*} [$bterm getName] ""]
+    set skipped [expr { [$bterm getNet] eq "NULL" }]
+    foreach pattern $skip {
+      if { [string match $pattern $name] } {
+        set skipped 1
+      }
+    }
+    if { !$skipped } {
+      lappend queue [list [$bterm getNet] [expr { [$bterm getIoType] eq "INPUT" }]]
+    }
+  }
+  # Forward from an input through the loads' outputs, backward from an
+  # output through the driver's inputs, to the first register
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue item]
+    lassign $item net forward
+    if { [dict exists $seen $forward,[$net getId]] } {
+      continue
+    }
+    dict set seen $forward,[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if { $forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      if { [dict exists $sequential [$inst getName]] } {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if { ($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL" } {
+          lappend queue [list [$next getNet] $forward]
+        }
+      }
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if { [dict exists $registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Keep the top's clk registers on port paths within late_ps after and
+# early_ps before their mean arrival at SS on the extracted wires, as
+# sign-off's port skew asks (5% of the period, 50 ps). Sign-off's mean of
+# the link-end build was 7.8 ps later than this set's (564.4 ps), so the
+# late side is held tighter. On the link-end build, 131 of them came up to 3.6 ps
+# beyond it, the latest u_node_retime3/tile_valid 53.6 ps after the mean. A
+# late register's clock pin moves to the input net of the buffer that
+# drives its leaf, or the buffer goes where it is a lift buffer that
+# drives only late registers; a group of early registers gets a BUFx4
+# ahead of it. The reload script reads the session's parasitics again after
+# each round's edits.
+proc fit_port_registers { late_ps early_ps reload } {
+  set block [ord::get_db_block]
+  set pins [port_register_pins]
+  sta::worst_slack_cmd max
+  for {set round 0} {$round < 3} {incr round} {
+    set arrivals [lmap pin $pins { pin_arrival $pin slow }]
+    set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+    set late [dict create]
+    set early {}
+    foreach pin $pins at $arrivals {
+      if { $at > $mean + $late_ps } {
+        dict set late [sta::sta_to_db_pin $pin] $at
+      } elseif { $at < $mean - $early_ps } {
+        lappend early $pin
+      }
+    }
+    puts [format "step: round %d: %d port registers, mean %.1f ps at SS, %.1f to %.1f ps, %d late, %d early" \
+      $round [llength $pins] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [dict size $late] [llength $early]]
+    set changed 0
+    set moved 0
+    set removed 0
+    set drivers [dict create]
+    dict for {iterm at} $late {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if { [$other isOutputSignal] } {
+          set driver [$other getInst]
+        }
+      }
+      if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+        puts "step: late port register [[$iterm getInst] getName] at [format %.1f $at] ps has no buffer ahead of it, kept"
+        continue
+      }
+      dict lappend drivers $driver $iterm
+    }
+    dict for {driver iterms} $drivers {
+      set loads [lmap other [[[$driver findITerm Y] getNet] getITerms] {
+        expr { [$other isInputSignal] ? $other : [continue] }
+      }]
+      if { [string match clock_lift* [$driver getName]] && [llength $loads] == [llength $iterms] } {
+        remove_delay_cell $driver
+        incr removed
+      } else {
+        # Up a level only onto a leaf-sized net, which the next sessions
+        # time on placement estimates once its pins change
+        set input [[$driver findITerm A] getNet]
+        set input_loads [llength [lmap other [$input getITerms] {
+          expr { [$other isInputSignal] ? $other : [continue] }
+        }]]
+        set parent [pin_arrival [get_pins [$driver getName]/A] slow]
+        if { $input_loads > 64 || [llength [$input getBTerms]] > 0 || $parent < $mean - $early_ps + 5.0 } {
+          puts [format "step: %d late port registers behind %s, whose input net has %d loads and its clock at %.1f ps, kept" \
+            [llength $iterms] [$driver getName] $input_loads $parent]
+          continue
+        }
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $input
+          incr moved
+        }
+      }
+      incr changed
+    }
+    set lifted 0
+    foreach group [register_groups $early] {
+      lassign $group centre group_pins
+      clock_buffer_before $group_pins BUFx4_ASAP7_75t_L $centre clock_lift_port
+      incr changed
+      incr lifted
+    }
+    puts "step: round $round: $removed lift buffers taken out, $moved clock pins moved up a level, $lifted lift buffers put ahead of early groups"
+    if { $changed == 0 } {
+      break
+    }
+    uplevel #0 $reload
+    sta::worst_slack_cmd max
+  }
+}
+
 # Keep the top's clk registers inside the window of the tiles' registers at
 # SS on the extracted wires: the earliest and latest tile registers are
 # each tile's clk pin plus the view's min and max clock tree paths. The

@@ -519,6 +519,13 @@ if { $split_session } {
     fit_top_registers 3.0 {reload_session_parasitics $block $nets_before [changed_cells $block $cells_before] $corners}
     balance_routed_columns $clock_slew_target
   }
+  # The capture offsets follow the func offsets once each column's phase
+  # meets phase 0 as clk meets clk (phase_mode_gaps in clock_eco.tcl)
+  even_routed_phase_taps 3.0
+  # Sign-off's port skew, at most 50 ps from the mean at every corner: on
+  # the link-end build its mean was 7.8 ps later than this set's, since it
+  # counts fewer of the early registers, so the early side is held tighter
+  fit_port_registers 46.0 36.0 {reload_session_parasitics $block $nets_before [changed_cells $block $cells_before] $corners}
   remove_input_hold_cells
 } elseif { $slew_session } {
   # The hold sessions' delay cells, legalized up to three bins from their
