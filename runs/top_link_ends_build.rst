@@ -182,11 +182,28 @@ capture), the reset checks on the netlists, SLVT and channels pass; hold
 buffers fail at 15.35% of the top's cell area (limit under 8%). Flat
 timing was not run, for time.
 
+The remaining checks, run later
+-------------------------------
+
+The next session ran the checks that the sign-off above left out on the
+same layout and build folder, before any change to it::
+
+   signoff run signoff/tsu.toml -j 8 --only drc,lvs,antenna,gatesim,equiv,rtl,mutants,bench
+
+All passed (``runs/reports/tsu_link_ends_rest_checks.txt``): DRC 3 of 3
+(173 of the die's 861 windows, 21 min), LVS 7 of 7 (the GDS's metal and
+vias traced to the cells' pins; the kit has no LVS deck), gatesim 20 of
+20, equiv 6 of 6 and rtl 6 of 6 (with ``scan_en`` at 0), mutants 2 of 2
+and the bench 15 of 15; antenna is not applicable (the kit has no antenna
+rules). The layout's misses are therefore the timing, slew and port-skew
+figures above, and the verdict of the two runs together stays SIGNOFF
+FAIL.
+
 Not done
 --------
 
-- The top is not signed off, and DRC, LVS, antenna, gatesim, equiv, rtl,
-  mutants and the bench were not run on this build's top.
+- The top is not signed off. DRC, LVS, antenna, gatesim, equiv, rtl,
+  mutants and the bench were run on it in the next session (above).
 - Own flat timing was not run on this build.
 - The ECO's ``capture`` session's hold cells on tile 6's outputs and the
   last round's repeaters on them are the cause of the setup and slew
