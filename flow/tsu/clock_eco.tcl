@@ -343,12 +343,8 @@ proc phase_mode_gaps {} {
 
 # Set each column's test-mode gap (phase_mode_gaps) near zero on extracted
 # wires, with delay buffers ahead of the phase inputs of the later side's
-# muxes: the column's two tile muxes where the tiles come early, its two
-# top muxes where the top registers do. Buffers are added one at a time,
-# the last of them sized from BUFx2 up, while the worse corner's gap
-# shrinks; their short nets beside the muxes have no wire until routed.
+# muxes (trim_phase_inputs)
 proc even_routed_phase_taps { tolerance_ps } {
-  set cells {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12}
   set gaps [phase_mode_gaps]
   foreach column {0 1 2 3} {
     set before [dict get $gaps $column]
@@ -357,67 +353,143 @@ proc even_routed_phase_taps { tolerance_ps } {
       puts [format "step: column %d test-mode gap %.1f ps at SS and %.1f ps at FF, kept" $column {*}$before]
       continue
     }
-    if { [lindex $before 0] < 0 } {
-      set muxes [list u_clk_mux_col$column/u_mux u_ring_clk_mux_col$column/u_mux]
-      set prefix column${column}_phase_eco
-    } else {
-      set muxes [list [top_mux $column] [top_mux $column ring_clk]]
-      set prefix column${column}_phase0_eco
-    }
-    # One buffer a net: the phase trims of the tree stage may have put the
-    # two muxes' phase inputs on nets of their own
-    set groups [dict create]
-    foreach name $muxes {
-      set iterm [[[ord::get_db_block] findInst $name] findITerm B2]
-      dict lappend groups [[$iterm getNet] getName] [get_pins $name/B2]
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set added {}
-    set best_gap $worst
-    set best_gaps $before
-    while { [llength $added] < 4 } {
-      set insts {}
-      set next [dict create]
-      set slot 0
-      dict for {net pins} $groups {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] x y
-        set location [list [expr { $x / double($dbu) - 1.5 - 0.6 * [llength $added] }] \
-          [expr { $y / double($dbu) + 0.27 * $slot }]]
-        set inst [clock_buffer_before $pins BUFx2_ASAP7_75t_L $location $prefix]
-        lappend insts $inst
-        dict set next [[[$inst findITerm A] getNet] getName] [get_pins [$inst getName]/A]
-        incr slot
-      }
-      set kept ""
-      foreach cell $cells {
-        foreach inst $insts {
-          replace_cell [get_cells [$inst getName]] ${cell}_ASAP7_75t_L
-        }
-        set trial [dict get [phase_mode_gaps] $column]
-        set gap [tcl::mathfunc::max {*}[lmap value $trial { expr { abs($value) } }]]
-        if { $gap < $best_gap } {
-          set kept $cell
-          set best_gap $gap
-          set best_gaps $trial
-        }
-      }
-      if { $kept eq "" } {
-        foreach inst $insts {
-          remove_clock_buffer $inst
-        }
-        break
-      }
-      foreach inst $insts {
-        replace_cell [get_cells [$inst getName]] ${kept}_ASAP7_75t_L
-      }
-      lappend added $kept
-      set groups $next
-      if { $best_gap <= $tolerance_ps } {
-        break
-      }
-    }
+    lassign [trim_phase_inputs $column [expr { [lindex $before 0] < 0 ? "tiles" : "top" }] \
+      [list apply {{column} { dict get [phase_mode_gaps] $column }} $column] $tolerance_ps] muxes added after
     puts [format "step: column %d test-mode gap %.1f ps at SS and %.1f ps at FF before, %.1f and %.1f after, buffers ahead of %s: %s" \
-      $column {*}$before {*}$best_gaps [join $muxes " and "] [expr { [llength $added] ? [join $added ", "] : "none" }]]
+      $column {*}$before {*}$after [join $muxes " and "] [expr { [llength $added] ? [join $added ", "] : "none" }]]
+  }
+}
+
+# Delay the phase inputs of a column's two tile muxes (side tiles) or of
+# its two top muxes (side top) by a chain of buffers, one a net, added one
+# at a time, the last of them sized from BUFx2 up, while the worst of the
+# gaps that the measure script returns shrinks towards zero. Their short
+# nets beside the muxes have no wire until routed. Returns the muxes, the
+# cells added and the gaps after.
+proc trim_phase_inputs { column side measure tolerance_ps } {
+  set cells {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12}
+  if { $side eq "tiles" } {
+    set muxes [list u_clk_mux_col$column/u_mux u_ring_clk_mux_col$column/u_mux]
+    set prefix column${column}_phase_eco
+  } else {
+    set muxes [list [top_mux $column] [top_mux $column ring_clk]]
+    set prefix column${column}_phase0_eco
+  }
+  set best_gaps [uplevel #0 $measure]
+  set best_gap [tcl::mathfunc::max {*}[lmap value $best_gaps { expr { abs($value) } }]]
+  # One buffer a net: the phase trims of the tree stage may have put the
+  # two muxes' phase inputs on nets of their own
+  set groups [dict create]
+  foreach name $muxes {
+    set iterm [[[ord::get_db_block] findInst $name] findITerm B2]
+    dict lappend groups [[$iterm getNet] getName] [get_pins $name/B2]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set added {}
+  while { [llength $added] < 4 && $best_gap > $tolerance_ps } {
+    set insts {}
+    set next [dict create]
+    set slot 0
+    dict for {net pins} $groups {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] x y
+      set location [list [expr { $x / double($dbu) - 1.5 - 0.6 * [llength $added] }] \
+        [expr { $y / double($dbu) + 0.27 * $slot }]]
+      set inst [clock_buffer_before $pins BUFx2_ASAP7_75t_L $location $prefix]
+      lappend insts $inst
+      dict set next [[[$inst findITerm A] getNet] getName] [get_pins [$inst getName]/A]
+      incr slot
+    }
+    set kept ""
+    foreach cell $cells {
+      foreach inst $insts {
+        replace_cell [get_cells [$inst getName]] ${cell}_ASAP7_75t_L
+      }
+      set trial [uplevel #0 $measure]
+      set gap [tcl::mathfunc::max {*}[lmap value $trial { expr { abs($value) } }]]
+      if { $gap < $best_gap } {
+        set kept $cell
+        set best_gap $gap
+        set best_gaps $trial
+      }
+    }
+    if { $kept eq "" } {
+      foreach inst $insts {
+        remove_clock_buffer $inst
+      }
+      break
+    }
+    foreach inst $insts {
+      replace_cell [get_cells [$inst getName]] ${kept}_ASAP7_75t_L
+    }
+    lappend added $kept
+    set groups $next
+  }
+  return [list $muxes $added $best_gaps]
+}
+
+# Offset of a column at one corner as report_boundary_offsets counts it:
+# the mean arrival at the top registers that exchange data with the
+# column's tiles, less the tiles' clk pins and the view's insertion delay
+proc column_offset { column corner } {
+  global tiles column_registers
+  if { ![info exists column_registers($column)] } {
+    set column_registers($column) {}
+    foreach tile [lrange $tiles [expr { 2 * $column }] [expr { 2 * $column + 1 }]] {
+      lappend column_registers($column) {*}[boundary_clock_pins $tile]
+    }
+  }
+  sta::worst_slack_cmd max
+  return [expr { [mean_arrival $column_registers($column) $corner] \
+    - [mean_arrival [column_pins $column clk] $corner] - [tile_insertion $corner clk] }]
+}
+
+# Write each column's func offset at FF, which the capture session at FF
+# matches
+proc write_func_offsets { path } {
+  set file [open $path w]
+  foreach column {0 1 2 3} {
+    puts $file [format "%d %.2f" $column [column_offset $column fast]]
+  }
+  close $file
+}
+
+# In the capture session at FF, with the capture constraints loaded: bring
+# each column's capture offset to within tolerance_ps of its func offset
+# (write_func_offsets), by delay buffers ahead of the tiles' phase inputs
+# where the offset is higher, or the top registers' where lower. A higher
+# capture offset brings tile outputs into the top registers with less
+# hold margin than in func. On the rerun of the link-end build's ECO with
+# the phases met at their muxes (ea27521), capture offsets at FF were
+# still 8.1 to 13.0 ps above func's in columns 1 to 3 (22.1 ps against 9.9
+# in column 3), and the capture session added 243 hold cells, most of them
+# in the north band and beside tile 6's north edge.
+proc match_capture_offsets { path tolerance_ps } {
+  set file [open $path r]
+  set func [dict create]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if { ![regexp {^([0-3]) (-?[0-9.]+)$} $line -> column offset] } {
+      error "unread line in $path: $line"
+    }
+    dict set func $column $offset
+  }
+  close $file
+  if { [dict size $func] != 4 } {
+    error "$path holds [dict size $func] columns, not 4"
+  }
+  foreach column {0 1 2 3} {
+    set target [dict get $func $column]
+    set before [expr { [column_offset $column fast] - $target }]
+    if { abs($before) <= $tolerance_ps } {
+      puts [format "step: column %d capture offset %.1f ps at FF against func's %.1f ps, kept" \
+        $column [expr { $before + $target }] $target]
+      continue
+    }
+    lassign [trim_phase_inputs $column [expr { $before > 0 ? "tiles" : "top" }] \
+      [list apply {{column target} { list [expr { [column_offset $column fast] - $target }] }} $column $target] \
+      $tolerance_ps] muxes added after
+    puts [format "step: column %d capture offset %.1f ps at FF against func's %.1f ps, %.1f after, buffers ahead of %s: %s" \
+      $column [expr { $before + $target }] $target [expr { [lindex $after 0] + $target }] [join $muxes " and "] \
+      [expr { [llength $added] ? [join $added ", "] : "none" }]]
   }
 }
 

@@ -10,14 +10,16 @@ source [file dirname [info script]]/columns.tcl
 # Run once for each session, in this order, each on the database of the
 # one before. The func sessions load every corner: func_split mends slew,
 # capacitance, fanout and clock pin slew, func_clock sets the boundary
-# offsets, func repairs setup and hold, and the last, func_slew, mends the
-# slew that the hold sessions' delay cells left, and routes. The test modes keep
-# scan_en held by their SDC, because it selects the source of every phase
+# offsets, meets each column's phase with phase 0 as clk meets clk and
+# keeps the port registers near their mean, func repairs setup and hold,
+# and the last, func_slew, mends the slew that the hold sessions' delay
+# cells left, and routes. The test modes keep scan_en held by their SDC, because it selects the source of every phase
 # clock, so shift and capture each need their own sessions, and each corner
 # a session of its own: with two corners loaded, a phase clock takes the
 # slow corner's latency up to its mux at the fast corner too. The shift
 # sessions mend the scan paths, the capture sessions the data paths between
-# the phases and the ports.
+# the phases and the ports; the capture session at FF first brings each
+# column's capture offset to its func offset.
 #
 # The sessions edit in turn and only the last one routes, every edit at
 # once: on this top each detailed route, however small the change, passes
@@ -526,7 +528,15 @@ if { $split_session } {
   # the link-end build its mean was 7.8 ps later than this set's, since it
   # counts fewer of the early registers, so the early side is held tighter
   fit_port_registers 46.0 36.0 {reload_session_parasitics $block $nets_before [changed_cells $block $cells_before] $corners}
+  # The func offsets at FF, which the capture session at FF matches
+  write_func_offsets $build_dir/$output.func_offsets
   remove_input_hold_cells
+} elseif { $session eq "capture_fast" } {
+  # Capture offsets to the func offsets at FF, on the capture constraints
+  # (match_capture_offsets in clock_eco.tcl), ahead of the hold repair
+  match_capture_offsets $build_dir/9_0_eco_clock.func_offsets 3.0
+  reload_session_parasitics $block $nets_before [changed_cells $block $cells_before] $corners
+  report_boundary_offsets $offset_corners
 } elseif { $slew_session } {
   # The hold sessions' delay cells, legalized up to three bins from their
   # place, drove nets over the slew limit in run C (37 of its 231 misses at
