@@ -60,7 +60,9 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top with the link-end mends`_         tile    sign-off    +10.0     0.0       +8.0 FF    0         0      4,613
 `Top with the link-end mends`_         top     global rt   -94.8     -4,191    -57.4 FF   0         --     5,395
 `Top with the link-end mends`_         top     route       -1,201.5  -38,943   +5.8       0         0      5,461
-`Top with the link-end mends`_         top     sign-off    -396.5    -4,674    -4.5 FF    0         --     5,507
+`Top with the link-end mends`_         top     sign-off    -396.5    -4,674    -4.5 FF    0         0      5,507
+`Top with capture offsets matched`_    top     route       -49.6     -241.4    +0.5 FF    --        0      5,449
+`Top with capture offsets matched`_    top     sign-off    -73.2     -1,603    -7.4 FF    --        0      5,464
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst
@@ -93,3 +95,4 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 .. _Closing run: closing_run.rst
 .. _Top with the causes fixed: top_causes_build.rst
 .. _Top with the link-end mends: top_link_ends_build.rst
+.. _Top with capture offsets matched: top_capture_offsets_build.rst
