@@ -176,17 +176,18 @@ parasitics:
    "flat timing, ``func``", "**fail**: setup -73.2 ps at SS; ``clk`` skew through the hierarchy 101.6 ps at SS (556.1 to 657.7 ps, limit 100), 82.6 ps at FF; offsets at SS -5.6, 26.1, 12.2 and 10.5 ps, at FF -1.0, 16.6, 8.9 and 7.0 ps (columns 0 to 3; limit 0 to 25); hold passes (+12.2 ps at SS, +0.2 ps at FF)"
    "flat timing, ``shift`` and ``capture``", "**cannot run**: with the sign-off constraints the timer answers ``phase_select.sdc``'s ``set_max_delay`` to the phase muxes' select pins with Warning 1551 (not a valid endpoint), which the check counts as an unread line"
 
-The last row shows a fault of the sign-off constraints, not of the check:
-sign-off's own timer prints the same warning (``STA-1551`` in
-``timing/shift/*/sta.log`` and ``timing/capture/*/sta.log``) and drops the
-bound, so the settling of ``scan_en`` at the phase muxes' select pins is
-not bounded in ``shift`` and ``capture`` sign-off; the muxes' select arcs
-are disabled there, so no other path times it. It came in with 857e8ab and
-was not seen until this run, since flat timing was not run on the
-link-end build. The mend (a bound that the timer takes, for example at a
-register or a disabled arc's end that is an endpoint) changes the top's
-constraints and with them every stamp of the top's build, so it waits for
-the next rebuild.
+The last row is the check's fault, not the constraints': the check
+stopped on the timer's Warning 1551. The statement first recorded here,
+that the timer drops the bound and leaves the settling of ``scan_en`` at
+the phase muxes' select pins unbounded in ``shift`` and ``capture``
+sign-off, was wrong. OpenSTA prints the warning for such a pin and still
+times it as an internal path endpoint under the bound: sign-off's
+``timing/shift/SS/setup.rpt`` of this run shows
+``u_shift_phase/u_phase_mux2/u_mux/A1 (internal path endpoint)`` in the
+group "path delay", and its ``sta.tsv`` holds the select pins' slacks
+(+4.07 ns at SS). The check now reads the warning's pins and requires each
+to end a path under the bound with its slack met (run record "Top with the
+mend round").
 
 Not done
 --------

@@ -232,8 +232,20 @@ if { [catch {
   set ::SIGNOFF_CORNER $process
   set ::SIGNOFF_ROLE $corner
   set ::clock_tree_built 1
+  # A set_max_delay to an internal pin draws Warning 1551 (not a valid
+  # endpoint), and the timer then times the pin as an internal path
+  # endpoint under the bound. Each such pin is read from the warning and
+  # must then be an endpoint of a path under set_max_delay, with its slack
+  # met (the section "path delay endpoints" below).
   step "read $sdc"
-  run_quiet "reading $sdc" { read_sdc $sdc }
+  set endpoint_warning {^Warning 1551: \S+ line \d+, '([^']+)' is not a valid endpoint\.$}
+  set sdc_text [run_quiet "reading $sdc" { read_sdc $sdc } [list $endpoint_warning]]
+  set internal_endpoints {}
+  foreach line [split $sdc_text "\n"] {
+    if { [regexp $endpoint_warning $line -> pin_name] } {
+      lappend internal_endpoints $pin_name
+    }
+  }
   set_propagated_clock [all_clocks]
 
   # In shift, hold scan_en at 1 on the scan flops' SE pins rather than at
@@ -350,6 +362,37 @@ if { [catch {
     report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -fields {slew cap} -digits 1
   }
 
+  # The pins that the constraints bound by set_max_delay, which the timer
+  # warned are no valid endpoint, must each end a path under that bound
+  if { [llength $internal_endpoints] > 0 } {
+    set untimed {}
+    set worst ""
+    foreach pin_name $internal_endpoints {
+      set pin [get_pins $pin_name]
+      set bounded {}
+      foreach path_end [sta::find_timing_paths -to $pin -path_delay max -group_path_count 10 -endpoint_path_count 10] {
+        if { [$path_end is_path_delay] } {
+          lappend bounded [sta::time_sta_ui [$path_end slack]]
+        }
+      }
+      if { [llength $bounded] == 0 } {
+        lappend untimed $pin_name
+        continue
+      }
+      set slack [tcl::mathfunc::min {*}$bounded]
+      if { $worst eq "" || $slack < [lindex $worst 0] } {
+        set worst [list $slack $pin_name]
+      }
+    }
+    if { [llength $untimed] > 0 } {
+      judge "path delay endpoints" 0 "[llength $untimed] of [llength $internal_endpoints] pins bounded by\
+        set_max_delay end no path under it, first [lindex $untimed 0]"
+    } else {
+      judge "path delay endpoints" [expr { [lindex $worst 0] >= 0 }] [format "%d pins bounded by set_max_delay,\
+        each timed as an internal path endpoint, worst slack %.1f ps at %s" [llength $internal_endpoints] {*}$worst]
+    }
+  }
+
   # Every register of the mode's clocks must see the clock's rising edge
   step "check the rising clock edge at every register of [join [dict get $mode_clocks $mode] {, }]"
   set unreached 0
@@ -463,6 +506,9 @@ if { [catch {
     foreach column $columns {
       lappend sections "boundary column $column"
     }
+  }
+  if { [llength $internal_endpoints] > 0 } {
+    lappend sections "path delay endpoints"
   }
   foreach section $sections {
     if { [lsearch -exact $judged $section] < 0 } {

@@ -209,5 +209,8 @@ own-checks-bad: $(OWN)/tsu_tile_placed.v $(TILE_CHAIN_MAP)
 		TOP_SPEF_DIR=tests/cases/flat_timing_top_spef_missing sta -no_init -exit -threads 1 scripts/flat_timing.tcl; \
 	expect_fail flat_timing_unknown_line 'lines that the script cannot read' env $(FLAT_TEST_ENV) \
 		TOP_SPEF_DIR=tests/cases/flat_timing_top_spef_unknown sta -no_init -exit -threads 1 scripts/flat_timing.tcl; \
+	expect_fail flat_timing_bound_unreached 'path delay endpoints +FAIL' env $(FLAT_TEST_ENV) \
+		SDC=tests/cases/flat_timing_func_bound_unreached.sdc TOP_SPEF_DIR=tests/cases/flat_timing_top_spef \
+		sta -no_init -exit -threads 1 scripts/flat_timing.tcl; \
 	if [ -n "$$failed" ]; then echo "own-checks-bad: FAIL ($$failed )"; exit 1; fi; \
 	echo "own-checks-bad: PASS, every check failed on its bad input"
