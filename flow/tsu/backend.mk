@@ -206,13 +206,45 @@ $(eval $(call top_fix_round,1,9_eco,9_7_fix,9_fix,$(TOP)/eco.stamp))
 $(eval $(call top_fix_round,2,9_fix,9_8_fix2,9_fix2,$(TOP)/fix1.stamp))
 $(eval $(call top_fix_round,3,9_fix2,9_9_fix3,9_fix3,$(TOP)/fix2.stamp))
 
+# The mend round on the first last round's result: column offsets, port
+# registers as sign-off counts them, express chains on far buffer trees and
+# hold cells on input paths short of setup, then hold in each mode at FF,
+# and a route of the touched nets alone (flow/tsu/eco_mend.tcl).
+# TOP_ROUTED=9_mend finishes after it.
+$(TOP)/mend.stamp: $(TOP)/9_fix.odb FORCE
+	@$(STAMP) $@ --files $(TOP)/fix1.stamp $(TOP_LATE) $(TOP_ECO_VIEWS) flow/common/eco.tcl \
+		flow/tsu/eco_mend.tcl flow/tsu/clock_balance.tcl flow/tsu/clock_eco.tcl flow/tsu/columns.tcl \
+		flow/common/spef_filter.py --text "$(DONT_USE) | $(TOP_ROUTE_CORES)"
+
+TOP_MEND_SESSIONS := func hold_func hold_capture hold_shift
+$(TOP)/9_10_mend_func.odb: $(TOP)/mend.stamp
+$(TOP)/9_10_mend_hold_func.odb: $(TOP)/9_10_mend_func.odb
+$(TOP)/9_10_mend_hold_capture.odb: $(TOP)/9_10_mend_hold_func.odb
+$(TOP)/9_10_mend_hold_shift.odb: $(TOP)/9_10_mend_hold_capture.odb
+$(TOP)/9_mend.odb: $(TOP)/9_10_mend_hold_shift.odb
+
+$(foreach session,$(TOP_MEND_SESSIONS),$(TOP)/9_10_mend_$(session).odb):
+	$(call top_stage,$(basename $(notdir $@)),flow/tsu/eco_mend.tcl)
+
+$(TOP)/9_mend.odb:
+	$(call top_stage,9_10_mend_route,flow/tsu/eco_mend.tcl)
+
+$(foreach session,$(TOP_MEND_SESSIONS),$(eval $(TOP)/9_10_mend_$(session).odb: private TOP_ENV += \
+	TOP_MEND_SESSION=$(session)))
+$(TOP)/9_mend.odb: private TOP_ENV += TOP_MEND_SESSION=route
+$(foreach stage,$(TOP_MEND_SESSIONS:%=9_10_mend_%) 9_mend,$(TOP)/$(stage).odb): \
+	private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES)
+$(foreach stage,$(TOP_MEND_SESSIONS:%=9_10_mend_%) 9_mend,$(TOP)/$(stage).odb): \
+	private TOP_CORES = $(TOP_ROUTE_CORES)
+
 # The finish stage reads the third last round's database. TOP_ROUTED=9_fix2
 # finishes after the second round (run H's recipe), 9_fix after the first
 # (run G's), 9_eco the ECO without any, 7_route the detailed route as it
 # stands.
 TOP_ROUTED ?= 9_fix3
 TOP_ROUTED_STAMP := $(if $(filter 7_route,$(TOP_ROUTED)),$(TOP)/detail_route.stamp,$(if \
-	$(filter 9_eco,$(TOP_ROUTED)),$(TOP)/eco.stamp,$(TOP)/fix$(patsubst 9_fix%,%,$(patsubst 9_fix,9_fix1,$(TOP_ROUTED))).stamp))
+	$(filter 9_eco,$(TOP_ROUTED)),$(TOP)/eco.stamp,$(if $(filter 9_mend,$(TOP_ROUTED)),$(TOP)/mend.stamp,$(TOP)/fix$(patsubst \
+	9_fix%,%,$(patsubst 9_fix,9_fix1,$(TOP_ROUTED))).stamp)))
 
 $(TOP)/finish.stamp: $(TOP)/$(TOP_ROUTED).odb $(TILE_GDS) FORCE
 	@$(STAMP) $@ --files $(TOP)/route.stamp $(TOP_ROUTED_STAMP) $(TOP_LATE) $(TILE_GDS) flow/tsu/finish.tcl \
