@@ -63,6 +63,8 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top with the link-end mends`_         top     sign-off    -396.5    -4,674    -4.5 FF    0         0      5,507
 `Top with capture offsets matched`_    top     route       -49.6     -241.4    +0.5 FF    --        0      5,449
 `Top with capture offsets matched`_    top     sign-off    -73.2     -1,603    -7.4 FF    --        0      5,464
+`Top with the mend round`_             top     route       +6.1      0.0       +3.3 FF    --        0      5,471
+`Top with the mend round`_             top     sign-off    +6.1      0.0       +2.7 FF    --        0      5,471
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst
@@ -96,3 +98,4 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 .. _Top with the causes fixed: top_causes_build.rst
 .. _Top with the link-end mends: top_link_ends_build.rst
 .. _Top with capture offsets matched: top_capture_offsets_build.rst
+.. _Top with the mend round: top_mend_build.rst

@@ -237,11 +237,12 @@ $(foreach stage,$(TOP_MEND_SESSIONS:%=9_10_mend_%) 9_mend,$(TOP)/$(stage).odb): 
 $(foreach stage,$(TOP_MEND_SESSIONS:%=9_10_mend_%) 9_mend,$(TOP)/$(stage).odb): \
 	private TOP_CORES = $(TOP_ROUTE_CORES)
 
-# The finish stage reads the third last round's database. TOP_ROUTED=9_fix2
-# finishes after the second round (run H's recipe), 9_fix after the first
-# (run G's), 9_eco the ECO without any, 7_route the detailed route as it
-# stands.
-TOP_ROUTED ?= 9_fix3
+# The finish stage reads the mend round's database, which follows the
+# first last round: the layout of record. TOP_ROUTED=9_fix3 finishes after
+# the third last round, 9_fix2 after the second (run H's recipe), 9_fix
+# after the first (run G's), 9_eco the ECO without any, 7_route the
+# detailed route as it stands.
+TOP_ROUTED ?= 9_mend
 TOP_ROUTED_STAMP := $(if $(filter 7_route,$(TOP_ROUTED)),$(TOP)/detail_route.stamp,$(if \
 	$(filter 9_eco,$(TOP_ROUTED)),$(TOP)/eco.stamp,$(if $(filter 9_mend,$(TOP_ROUTED)),$(TOP)/mend.stamp,$(TOP)/fix$(patsubst \
 	9_fix%,%,$(patsubst 9_fix,9_fix1,$(TOP_ROUTED))).stamp)))

@@ -10,8 +10,22 @@ set mode $::env(TOP_MODE)
 set corner $::env(TOP_CORNER)
 set ::env(SDC_FILE) constraints/tsu/$mode.sdc
 set corners [list $corner]
-load_top_stage final $corners
+# The SPEF comes ahead of the SDC, which counts the port budgets from the
+# mean clock arrival on the extracted wires, as sign-off does. Read after
+# the SDC, it left those budgets on unextracted wires: on the mend round's
+# layout this timing read func hold at FF -17.3 ps from req7_ready into
+# tile 7's request skid, where sign-off reads +13.1 ps.
+foreach path [list $build_dir/final.odb $build_dir/final.spef] {
+  if { ![file exists $path] } {
+    error "missing $path"
+  }
+}
+read_top_liberty $corners
+read_db $build_dir/final.odb
 read_spef -corner $corner $build_dir/final.spef
+set ::clock_tree_built 1
+read_constraints
+set_wire_parasitics
 
 set path $build_dir/final_timing_${mode}_$corner.txt
 puts "step: writing $path"
