@@ -131,7 +131,7 @@ Murphi models need the Debian package `rumur`.
 
 | command | what it does | time (6 threads) |
 |---|---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the link-end benches on Icarus Verilog (`make link-ends`), the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 11.4 min (clean clone of commit 2389f69, environment emptied but for `PATH`, empty HOME, `SIGNOFF_JOBS=6`, machine otherwise idle): 5 passed, 0 failed; 14.3 min on 9bf51ab beside the top's route |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the link-end benches on Icarus Verilog (`make link-ends`), the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 11.6 min (clean clone of commit 23652f8, environment emptied but for `PATH`, empty HOME, `SIGNOFF_JOBS=6`, machine otherwise idle): 5 passed, 0 failed; 14.3 min on 9bf51ab beside the top's route |
 | `make link-ends` | the spill and fill link ends alone, four-state, on Icarus Verilog: every tile granted in turn, every fill sent and every L1 credit returned | 0.5 s |
 | `make tile-place` | tile synthesis to a placed, scan-stitched database | 4 min |
 | `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 46 min from synthesis (commit 40189f6), 31 of them in routing |
