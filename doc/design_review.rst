@@ -127,8 +127,12 @@ of that test or run as recorded in the project's run table.
        ``16'hC000``), which sorts last and is culled.
      - minor
      - A key with its sign bit set is taken as zero.
-     - the testbench's directed run (``negative_key``, keys ``16'h8000`` and
-       ``16'hC000``)
+     - the testbench's directed run (``negative_key``): keys ``16'h8000``
+       and ``16'hC000`` sort first and are requested; a second ray with
+       ``16'h8000`` in lane 0, key 0 in lane 1 and ``16'hFFFF`` in lane 2,
+       at a distance whose upper 16 bits are zero, must request lanes 0, 1
+       and 2 in that order, which a negative key taken as any value but
+       zero fails
      - passes (bench)
    * - D10
      - A fixed 8 chains per tile passes 800 flops a chain at 9 or 10 rays,

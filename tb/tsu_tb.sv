@@ -805,13 +805,17 @@ module tsu_tb;
     manual_tile[1] = 0;
   endtask
 
-  // Take keys with the sign bit set as zero, in lane order (D9)
+  // Take keys with the sign bit set as zero, in lane order (D9). The second
+  // ray tells zero from any other value: its negative key in lane 0 ties with
+  // the key 0 in lane 1, so lane order puts lane 0 first, and a distance
+  // whose upper 16 bits are zero culls neither that key nor lane 2's.
   task automatic case_negative_keys();
     int unsigned accepted;
     logic [15:0] keys [8];
     node_t start;
     request_record_t first;
     request_record_t second;
+    request_record_t third;
     note("case negative_key: keys 16'h8000 and 16'hC000");
     manual_tile[2] = 1;
     keys = '{16'h3F80, 16'h8000, 16'hC000, 16'h4000, 16'h0, 16'h0, 16'h0, 16'h0};
@@ -827,6 +831,24 @@ module tsu_tb;
     send_node(2, spread_node(2, 1, 0, 0), accepted);
     wait_retire(2, 1);
     if (request_log[2].size() != 0) fail("D9: an entry with a key above the distance was requested");
+    note("case negative_key: key 16'h8000 in lane 0 and 16'hFFFF in lane 2 against key 0 in lane 1, distance 0");
+    keys = '{16'h8000, 16'h0000, 16'hFFFF, 16'h0, 16'h0, 16'h0, 16'h0, 16'h0};
+    start = directed_node(2, 3, 1, 8'h07, keys, 0);
+    send_node(2, start, accepted);
+    wait_request(2, first);
+    if (first.slot != 4'd3 || first.ptr != start.ptr[0 +: 32]) begin
+      fail($sformatf("D9: first request %h for slot %0d, expected lane 0 %h", first.ptr, first.slot, start.ptr[0 +: 32]));
+    end
+    update_script.push_back('{tag: {3'd2, 4'd3}, distance: 32'h0000_1234, at_cycle: 0});
+    wait_cycles(2);
+    send_node(2, spread_node(2, 3, 0, 0), accepted);
+    wait_request(2, second);
+    if (second.ptr != start.ptr[32 +: 32]) fail($sformatf("D9: second request %h, expected lane 1 %h", second.ptr, start.ptr[32 +: 32]));
+    send_node(2, spread_node(2, 3, 0, 0), accepted);
+    wait_request(2, third);
+    if (third.ptr != start.ptr[64 +: 32]) fail($sformatf("D9: third request %h, expected lane 2 %h", third.ptr, start.ptr[64 +: 32]));
+    send_node(2, spread_node(2, 3, 0, 0), accepted);
+    wait_retire(2, 3);
     manual_tile[2] = 0;
   endtask
 
