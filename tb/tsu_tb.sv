@@ -805,49 +805,58 @@ module tsu_tb;
     manual_tile[1] = 0;
   endtask
 
+  // Answer a directed tile's request with a node without hits
+  task automatic answer_empty(int tile, int slot);
+    int unsigned accepted;
+    send_node(tile, spread_node(tile, slot, 0, 0), accepted);
+  endtask
+
+  // The tile's next request is the given slot and lane of a directed node
+  task automatic expect_lane(int tile, int slot, node_t made, int lane, string what);
+    request_record_t record;
+    wait_request(tile, record);
+    if (record.slot != 4'(slot) || record.ptr != made.ptr[32*lane +: 32]) begin
+      fail($sformatf("%s: request %h for slot %0d, expected slot %0d lane %0d %h",
+                     what, record.ptr, record.slot, slot, lane, made.ptr[32*lane +: 32]));
+    end
+  endtask
+
+  // Start a directed ray, expect its first request from the given lane, then
+  // set its distance
+  task automatic start_ray(int tile, int slot, logic [7:0] hit, logic [15:0] keys [8], int first_lane,
+                           logic [31:0] distance, string what, output node_t start);
+    int unsigned accepted;
+    start = directed_node(tile, slot, 1, hit, keys, 0);
+    send_node(tile, start, accepted);
+    expect_lane(tile, slot, start, first_lane, {what, ", first request"});
+    update_script.push_back('{tag: {3'(tile), 4'(slot)}, distance: distance, at_cycle: 0});
+    wait_cycles(2);
+  endtask
+
   // Take keys with the sign bit set as zero, in lane order (D9). The second
   // ray tells zero from any other value: its negative key in lane 0 ties with
   // the key 0 in lane 1, so lane order puts lane 0 first, and a distance
   // whose upper 16 bits are zero culls neither that key nor lane 2's.
   task automatic case_negative_keys();
-    int unsigned accepted;
     logic [15:0] keys [8];
     node_t start;
-    request_record_t first;
-    request_record_t second;
-    request_record_t third;
     note("case negative_key: keys 16'h8000 and 16'hC000");
     manual_tile[2] = 1;
     keys = '{16'h3F80, 16'h8000, 16'hC000, 16'h4000, 16'h0, 16'h0, 16'h0, 16'h0};
-    start = directed_node(2, 1, 1, 8'h0F, keys, 0);
-    send_node(2, start, accepted);
-    wait_request(2, first);
-    if (first.ptr != start.ptr[32 +: 32]) fail($sformatf("D9: first request %h, expected lane 1 %h", first.ptr, start.ptr[32 +: 32]));
-    update_script.push_back('{tag: {3'd2, 4'd1}, distance: 32'h3000_0000, at_cycle: 0});
-    wait_cycles(2);
-    send_node(2, spread_node(2, 1, 0, 0), accepted);
-    wait_request(2, second);
-    if (second.ptr != start.ptr[64 +: 32]) fail($sformatf("D9: second request %h, expected lane 2 %h", second.ptr, start.ptr[64 +: 32]));
-    send_node(2, spread_node(2, 1, 0, 0), accepted);
+    start_ray(2, 1, 8'h0F, keys, 1, 32'h3000_0000, "D9", start);
+    answer_empty(2, 1);
+    expect_lane(2, 1, start, 2, "D9: second request");
+    answer_empty(2, 1);
     wait_retire(2, 1);
     if (request_log[2].size() != 0) fail("D9: an entry with a key above the distance was requested");
-    note("case negative_key: key 16'h8000 in lane 0 and 16'hFFFF in lane 2 against key 0 in lane 1, distance 0");
+    note("case negative_key: key 16'h8000 in lane 0 and 16'hFFFF in lane 2 against key 0 in lane 1, distance 32'h0000_1234");
     keys = '{16'h8000, 16'h0000, 16'hFFFF, 16'h0, 16'h0, 16'h0, 16'h0, 16'h0};
-    start = directed_node(2, 3, 1, 8'h07, keys, 0);
-    send_node(2, start, accepted);
-    wait_request(2, first);
-    if (first.slot != 4'd3 || first.ptr != start.ptr[0 +: 32]) begin
-      fail($sformatf("D9: first request %h for slot %0d, expected lane 0 %h", first.ptr, first.slot, start.ptr[0 +: 32]));
+    start_ray(2, 3, 8'h07, keys, 0, 32'h0000_1234, "D9: negative key in lane 0 against key 0 in lane 1", start);
+    for (int lane = 1; lane < 3; lane++) begin
+      answer_empty(2, 3);
+      expect_lane(2, 3, start, lane, $sformatf("D9: distance 32'h0000_1234, request %0d", lane + 1));
     end
-    update_script.push_back('{tag: {3'd2, 4'd3}, distance: 32'h0000_1234, at_cycle: 0});
-    wait_cycles(2);
-    send_node(2, spread_node(2, 3, 0, 0), accepted);
-    wait_request(2, second);
-    if (second.ptr != start.ptr[32 +: 32]) fail($sformatf("D9: second request %h, expected lane 1 %h", second.ptr, start.ptr[32 +: 32]));
-    send_node(2, spread_node(2, 3, 0, 0), accepted);
-    wait_request(2, third);
-    if (third.ptr != start.ptr[64 +: 32]) fail($sformatf("D9: third request %h, expected lane 2 %h", third.ptr, start.ptr[64 +: 32]));
-    send_node(2, spread_node(2, 3, 0, 0), accepted);
+    answer_empty(2, 3);
     wait_retire(2, 3);
     manual_tile[2] = 0;
   endtask
