@@ -262,15 +262,15 @@ draw, rebuilt with the new bench, the reset run's first failing lines are::
    cycle 18099: ERROR tile 2 NODE_COUNT reads 0, counts were 7 to 7 in the window
    mutant 91, tile 4's clear acknowledge stuck at 1, in ring_reset_status_clear
    cycle 44479: ERROR tile 4 address 2 reads 0004, expected 0000
- On a scratch copy of the RTL whose ring
-side does not send the threshold again after a core reset, the threshold
-probe fails::
+
+On a scratch copy of the RTL whose ring side does not send the threshold
+again after a core reset, the threshold probe fails::
 
    cycle 49122: ERROR threshold across resets: tile 4 after a core reset held a read at 6 entries, against the threshold that the core must use
 
-The cases were not
-run on a design that needs more than 4 ``ring_clk`` cycles of core reset,
-so the slowed-clock step shows only that the design meets its bound. The
+The cases were not run on a design that needs more than 4 ``ring_clk``
+cycles of core reset, so the slowed-clock step shows only that the design
+meets its bound. The
 core's use of the reset value 4 in the cycles before it takes the threshold
 again is not checked.
 
@@ -292,3 +292,46 @@ passed, in 376 s and 679 s of wall time on a machine shared with other runs.
 The nine runs take 8.8 s of simulation one after another, against 5.9 s
 before. The reset run grew from 18 to 51 µs of simulated time and the ring
 run from 11 to 18 µs.
+
+The key clamp at the node input
+-------------------------------
+
+A fault in the node input's key clamp passed every bench run: a key with
+its sign bit set taken as 1 instead of 0 (``node_input``, the clamp's
+constant ``16'd0`` as ``16'd1``; ``tests/cases/node_input_clamp_one.patch``).
+The directed case ``negative_key`` used keys ``16'h8000`` and ``16'hC000``
+against keys of ``16'h3F80`` and ``16'h4000`` and a distance of
+``16'h3000``, where 0 and 1 sort and cull alike. The random runs draw a
+negative key in 5% of the lanes, but their other keys and the upper halves
+of their distances lie from ``16'h3C00`` to ``16'h4600`` (or have the sign
+bit set), so no other key is 0 and no distance culls a key of 1; two
+negative keys tie with either value.
+
+The value shows at the ports in two ways. A negative key ties with a key of
+0, so lane order must put the lower lane first; and a distance whose upper
+16 bits are zero culls a key of 1 but not a key of 0. The case now starts a
+second ray on tile 2, slot 3, with ``16'h8000`` in lane 0, ``16'h0000`` in
+lane 1 and ``16'hFFFF`` in lane 2, sets the ray's distance to
+``32'h0000_1234`` after its first request, and answers each request with a
+node without hits. It requires the requests from lanes 0, 1 and 2 in that
+order and then the retire. A negative key taken as any value other than 0
+puts lane 1 first and culls lane 2.
+
+The case was seen to fail on the fault, applied with ``patch -p1`` to a
+copy of the checkout, with ``signoff run signoff/tsu.toml --only bench``
+(verdict and error lines in ``runs/reports/bench_node_input_clamp_one.txt``).
+With the bench of 4d0aa17 the same copy passed, 15 of 15 items. The first
+failing lines of the directed run, with the bench of cf6aeea::
+
+   cycle 1311: ERROR tile 2 slot 3: entry 2300000e key 0000 skipped although the distance is 7f80
+   cycle 1312: ERROR D9: negative key in lane 0 against key 0 in lane 1, first request: request 2300000f for slot 3, expected slot 3 lane 0 2300000e
+   cycle 1327: ERROR tile 2 slot 3 retired before entry 23000010 key 0000, distance 0000
+
+``make ci`` on a clean clone of cf6aeea runs both draws with the new case:
+top 30 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, with coverage and
+the bench passed at both levels.
+
+The L1 model stores the spilled entries as the tile sends them and returns
+them on refill; it does not compare them with the core model's stacks. A
+fault that changes a spilled entry's key therefore shows only where the
+refilled key changes an order or a cull, as above.

@@ -85,7 +85,7 @@ records.
 |---|---|
 | Specification, interface, spill and refill protocol, review table | written (`doc/`) |
 | Murphi models of the spill link and the tile pipeline | pass at reduced sizes (`make model`, outside CI) |
-| RTL, both levels, `RAYS` = 7 | bench (10 runs), coverage (100%) and mutants pass at both levels (842db99); the link-end benches pass on Icarus Verilog (`make link-ends`) |
+| RTL, both levels, `RAYS` = 7 | bench (10 runs), coverage (100%) and mutants (30 of 30 and 20 of 20 at each level) pass at both levels (`make ci` on cf6aeea); the directed run's `negative_key` case fails on negative keys taken as 1 (`tests/cases/node_input_clamp_one.patch`, run record "Bench mutants"); the link-end benches pass on Icarus Verilog (`make link-ends`) |
 | Constraints in `func`, `shift`, `capture`, both levels | `signoff run --early` passes on the placed tile and the synthesized top (857e8ab); constrained, exceptions, sdc and crossings pass on both layouts of record; the `scan_en` tree is timed from the port in `shift` and `capture` (5 ns settling at the top, 1 ns in a tile) |
 | Tile: synthesis to GDS, timing ECO, LEF and Liberty at three corners | done; SIGNOFF PASS (857e8ab) |
 | Top: synthesis, floorplan, grid, placement, global route | 0 global-route overflow after the tree and all repairs (568ed84) |
@@ -131,7 +131,7 @@ Murphi models need the Debian package `rumur`.
 
 | command | what it does | time (6 threads) |
 |---|---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the link-end benches on Icarus Verilog (`make link-ends`), the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 11.6 min (clean clone of commit 23652f8, environment emptied but for `PATH`, empty HOME, `SIGNOFF_JOBS=6`, machine otherwise idle): 5 passed, 0 failed; 14.3 min on 9bf51ab beside the top's route |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the link-end benches on Icarus Verilog (`make link-ends`), the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 24.6 min (clean clone of commit cf6aeea, environment emptied but for `PATH`, empty HOME, `SIGNOFF_JOBS=6`, machine otherwise idle): 5 passed, 0 failed, the function checks 14.5 min of it; 11.6 min on 23652f8 on an earlier machine; here the top's bench check alone took 141 to 176 s in each run, with the bench of 4d0aa17 and of cf6aeea alike |
 | `make link-ends` | the spill and fill link ends alone, four-state, on Icarus Verilog: every tile granted in turn, every fill sent and every L1 credit returned | 0.5 s |
 | `make tile-place` | tile synthesis to a placed, scan-stitched database | 4 min |
 | `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 46 min from synthesis (commit 40189f6), 31 of them in routing |
