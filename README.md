@@ -19,10 +19,11 @@ spill and refill down the east edge and along the middle channel.
 
 ## Status
 
-Both levels are **signed off**: `signoff run` gives SIGNOFF PASS on the
-tile's and on the top's layout of record, every check run. Targets of the
-requirements that sign-off does not judge still miss at the top by the
-project's own checks: the hold-buffer area, the clock skew through the
+`signoff run` gives SIGNOFF PASS on each level's layout of record, every
+check run, but the design is **not signed off**: `make signoff` has not
+run whole, and the top's own flat timing and hold-buffer checks fail
+(`signoff/pending`). Those own checks judge targets of the requirements
+that sign-off does not: the hold-buffer area, the clock skew through the
 hierarchy, and hold at FF in `shift` and `capture` timed flat. Each figure
 below is from the layout of record of its level and names its run record
 (in `runs/`; the run table is `runs/index.rst`) and commit. Earlier
@@ -35,7 +36,9 @@ records.
   FF, the `scan_en` tree timed in `shift` and `capture` (12,134 endpoints
   under its bound); 3.74 mW and IR drop 0.22% on the virus, 6.69 mW and
   0.20% on VDD, 0.19% on VSS in scan shift.
-- **Top: signed off.** Make build of 884186d with `TOP_ROUTED=9_mend`
+- **Top: SIGNOFF PASS, not signed off** (`make signoff` has not run
+  whole; own flat timing and hold buffers fail, `signoff/pending`).
+  Make build of 884186d with `TOP_ROUTED=9_mend`
   (one last round and the mend round; run record "Top with the mend
   round"): `signoff run signoff/tsu.toml -j 12 --record`, every check,
   gives SIGNOFF PASS, 30 passed (frozen, antenna, faults and record not
