@@ -7,7 +7,7 @@ TOP_LATE_VIEWS := $(TOP_VIEWS) $(TILE_VIEWS)/tsu_tile_fast.lib
 TOP_LATE := $(TOP_COMMON) $(TOP_LATE_VIEWS) flow/tsu/corners.tcl flow/tsu_tile/corners.tcl
 
 # Clock tree, repair at both corners, and hold repair in each test mode
-$(TOP)/cts.stamp: $(TOP)/placed.odb FORCE
+$(TOP)/cts.stamp: $(TOP)/placed.odb $(TOP_LATE_VIEWS) FORCE
 	@$(STAMP) $@ --files $(TOP)/detail.stamp $(TOP_LATE) flow/tsu/cts.tcl flow/tsu/clock_balance.tcl \
 		flow/tsu/columns.tcl \
 		--text "$(DONT_USE) | $(TOP_CORES)"
@@ -106,7 +106,7 @@ TOP_ECO_REROUTE ?= signal
 # register window in the clock session (flow/tsu/eco.tcl says why it is off)
 TOP_ECO_REGISTER_WINDOW ?= 0
 
-$(TOP)/eco.stamp: $(TOP)/7_route.odb FORCE
+$(TOP)/eco.stamp: $(TOP)/7_route.odb $(TOP_ECO_VIEWS) FORCE
 	@$(STAMP) $@ --files $(TOP)/detail_route.stamp $(TOP_LATE) $(TOP_ECO_VIEWS) flow/common/eco.tcl \
 		flow/tsu/eco.tcl flow/tsu/clock_balance.tcl flow/tsu/clock_eco.tcl flow/tsu/columns.tcl \
 		flow/common/spef_filter.py --text "$(DONT_USE) | $(TOP_ROUTE_CORES) | $(TOP_ECO_CLOCK_SPLITS) | $(TOP_ECO_REROUTE) | $(TOP_ECO_REGISTER_WINDOW)"
