@@ -260,6 +260,14 @@ $(TILE_VIEWS)/tsu_tile_%.lib: $(TILE)/final.spef flow/tsu_tile/abstract.tcl $(TI
 
 $(TILE_VIEWS)/tsu_tile_%.lib: TILE_ENV += TILE_VIEW=$* TILE_VIEWS=$(TILE_VIEWS) TILE_DB=$(TILE)/final.odb
 
+# The registers behind each tile clock pin, which the top's mend round
+# weighs into its estimate of the mean clock arrival over the block's
+# registers
+$(TILE)/registers.txt: $(TILE)/final.odb $(TILE)/final.spef flow/tsu_tile/registers.tcl flow/tsu_tile/corners.tcl $(TILE_COMMON)
+	$(call tile_stage,registers,flow/tsu_tile/registers.tcl)
+
+$(TILE)/registers.txt: TILE_ENV += TILE_DB=$(TILE)/final.odb TILE_REGISTERS=$(TILE)/registers.txt
+
 .PHONY: tile-cts tile-route tile-gds tile-views
 tile-cts: $(TILE)/6_cts.odb
 tile-route: $(TILE)/7_route.odb

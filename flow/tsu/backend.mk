@@ -211,8 +211,8 @@ $(eval $(call top_fix_round,3,9_fix2,9_9_fix3,9_fix3,$(TOP)/fix2.stamp))
 # hold cells on input paths short of setup, then hold in each mode at FF,
 # and a route of the touched nets alone (flow/tsu/eco_mend.tcl).
 # TOP_ROUTED=9_mend finishes after it.
-$(TOP)/mend.stamp: $(TOP)/9_fix.odb FORCE
-	@$(STAMP) $@ --files $(TOP)/fix1.stamp $(TOP_LATE) $(TOP_ECO_VIEWS) flow/common/eco.tcl \
+$(TOP)/mend.stamp: $(TOP)/9_fix.odb $(TILE)/registers.txt FORCE
+	@$(STAMP) $@ --files $(TOP)/fix1.stamp $(TOP_LATE) $(TOP_ECO_VIEWS) $(TILE)/registers.txt flow/common/eco.tcl \
 		flow/tsu/eco_mend.tcl flow/tsu/clock_balance.tcl flow/tsu/clock_eco.tcl flow/tsu/columns.tcl \
 		flow/common/spef_filter.py --text "$(DONT_USE) | $(TOP_ROUTE_CORES)"
 
@@ -233,7 +233,7 @@ $(foreach session,$(TOP_MEND_SESSIONS),$(eval $(TOP)/9_10_mend_$(session).odb: p
 	TOP_MEND_SESSION=$(session)))
 $(TOP)/9_mend.odb: private TOP_ENV += TOP_MEND_SESSION=route
 $(foreach stage,$(TOP_MEND_SESSIONS:%=9_10_mend_%) 9_mend,$(TOP)/$(stage).odb): \
-	private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES)
+	private TOP_ENV += NUM_CORES=$(TOP_ROUTE_CORES) TILE_REGISTERS=$(TILE)/registers.txt
 $(foreach stage,$(TOP_MEND_SESSIONS:%=9_10_mend_%) 9_mend,$(TOP)/$(stage).odb): \
 	private TOP_CORES = $(TOP_ROUTE_CORES)
 

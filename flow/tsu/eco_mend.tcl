@@ -35,7 +35,12 @@ source [file dirname [info script]]/columns.tcl
 # since with two corners loaded a phase clock takes the slow corner's
 # latency up to its mux at the fast corner too), then put a delay cell
 # beside every endpoint under the hold margin, tile outputs into the top
-# in capture among them. Only the last session routes, and only the touched nets.
+# in capture among them. An input path is held to the margin over flat
+# timing's port budget as well as sign-off's: sign-off counts the budget
+# from the mean clock arrival at the top's registers, with the tiles as
+# views, flat timing from the mean over every register of the block, the
+# tiles' among them, which the tiles' earlier clocks put earlier. Only the
+# last session routes, and only the touched nets.
 set session $::env(TOP_MEND_SESSION)
 set sessions {
   func         {9_fix 9_10_mend_func func {slow typical fast}}
@@ -56,7 +61,9 @@ foreach path [list $build_dir/$input.odb $build_dir/$base.spef] {
 }
 
 # Targets: setup 15 ps over zero at SS, hold 5 ps over zero at FF (10 ps
-# at tile inputs in the test modes), port registers within 44 ps of their
+# at tile inputs and from tile outputs in the test modes, and on an input
+# path as much again as flat timing's port budget stands earlier than
+# sign-off's), port registers within 44 ps of their
 # mean at SS (limit 50), column offsets within 0 to 16 ps on the flow's
 # extraction (window 0 to 25 ps)
 set setup_target 15.0
@@ -585,31 +592,160 @@ proc pin_location { pin } {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Endpoints under their hold margin at the session's corners:
-# {pin slack margin}. A tile
-# input in the test modes is held to tile_hold_margin: flat timing of the
-# make build of abf756e read hold at tile inputs' internal registers up to
-# 4 ps worse in capture than the tile's view did.
-proc hold_misses {} {
+# The registers behind each tile clock pin and their mean clock latency
+# from the pin at each corner, from the tile's build
+# (flow/tsu_tile/registers.tcl): {clock_pin {count N corner ps ...}}
+proc tile_registers {} {
+  set path $::env(TILE_REGISTERS)
+  if { ![file exists $path] } {
+    error "missing $path"
+  }
+  set found [dict create]
+  foreach line [read_lines $path] {
+    if { ![regexp {^(clk|ring_clk) ([0-9]+) slow ([0-9.]+) typical ([0-9.]+) fast ([0-9.]+)$} $line \
+             -> clock_pin count slow typical fast] } {
+      error "unread line in $path: $line"
+    }
+    dict set found $clock_pin [dict create count $count slow $slow typical $typical fast $fast]
+  }
+  foreach clock_pin {clk ring_clk} {
+    if { ![dict exists $found $clock_pin] } {
+      error "$path gives nothing for $clock_pin"
+    }
+  }
+  return $found
+}
+
+# How much earlier flat timing's port budget on a clock starts than
+# sign-off's at one corner, in ps. Sign-off counts it from the mean clock
+# arrival at the top's registers (the SDC's at_mean_arrival, which leaves
+# the tiles out as views); flat timing from the mean over the block's
+# registers, here each tile's registers at their clock pin's arrival plus
+# their mean latency inside the tile, weighed by their count.
+proc flat_budget_shift { clock corner registers } {
+  global tiles
+  lassign [::clock_arrival::measure $clock] name pins means
+  if { ![dict exists $means $corner] } {
+    error "no mean clock arrival of $clock at $corner"
+  }
+  set top_count [dict size $pins]
+  set top [sta::time_sta_ui [dict get $means $corner]]
+  set sum [expr { $top * $top_count }]
+  set count $top_count
+  foreach tile $tiles {
+    foreach clock_pin {clk ring_clk} {
+      set vertex [lindex [[sta::get_port_pin_error pin [get_pins $tile/$clock_pin]] vertices] 0]
+      set found [::clock_arrival::at_vertex $vertex rise 1]
+      if { ![dict exists $found $name $corner] } {
+        continue
+      }
+      set arrival [expr { [sta::time_sta_ui [dict get $found $name $corner]] \
+                            + [dict get $registers $clock_pin $corner] }]
+      set weight [dict get $registers $clock_pin count]
+      set sum [expr { $sum + $weight * $arrival }]
+      incr count $weight
+    }
+  }
+  set flat [expr { $sum / $count }]
+  puts [format "step: %s %s: mean clock arrival %.1f ps at %d top registers, %.1f ps at all %d of the block, flat budget %.1f ps earlier" \
+    $name $corner $top $top_count $flat $count [expr { $top - $flat }]]
+  return [expr { $top - $flat }]
+}
+
+# The clocks of the port budgets in each mode, as its SDC sets core_clock
+# and ring_clock: the ring inputs count from the ring clock, every other
+# input from the core clock
+set budget_clocks {
+  func    {core clk ring ring_clk}
+  shift   {core shift_phase0 ring shift_phase0}
+  capture {core capture_phase0 ring capture_phase0}
+}
+
+# A pin's worst hold slack over the session's corners in ps, 1e30 where
+# no path is timed through it
+proc pin_min_slack { pin } {
+  set slack [get_property $pin slack_min]
+  if { ![string is double -strict $slack] || abs($slack) >= 1e6 } {
+    return 1e30
+  }
+  return $slack
+}
+
+# The margin of an endpoint of its own: tile_hold_margin at a tile input
+# in the test modes
+proc endpoint_margin { pin } {
   global hold_margin tile_hold_margin mode
-  set limit [expr { $mode eq "func" ? $hold_margin : max($hold_margin, $tile_hold_margin) }]
-  set misses {}
+  if { $mode ne "func" && ![get_property $pin is_port] && [get_property [get_cells -of_objects $pin] is_macro] } {
+    return $tile_hold_margin
+  }
+  return $hold_margin
+}
+
+# Keep the miss with the larger shortfall at each endpoint
+proc add_hold_miss { worst_name pin slack margin } {
+  upvar $worst_name worst
+  set name [get_full_name $pin]
+  if { $slack < $margin && (![dict exists $worst $name] \
+         || $margin - $slack > [lindex [dict get $worst $name] 2] - [lindex [dict get $worst $name] 1]) } {
+    dict set worst $name [list $pin $slack $margin]
+  }
+}
+
+# Endpoints under their hold margin at the session's corners:
+# {pin slack margin}. A tile input and an endpoint behind a tile output in
+# the test modes are held to tile_hold_margin: flat timing of the make
+# build of abf756e read hold at tile inputs' internal registers up to 4 ps
+# worse in capture than the tile's view did, and that of 884186d a tile
+# output into the top 6.8 ps worse. An endpoint behind an input is held to
+# its margin plus the shift of flat timing's port budget on the input's
+# clock (input_shift, the most of the session's corners). Those starts are
+# found by their own worst slack and their endpoints in their fan-out, at
+# each endpoint's worst slack, whatever path it comes from; asking the
+# timer for the paths from 3,457 inputs took over 15 minutes at one corner.
+proc hold_misses {} {
+  global hold_margin tile_hold_margin mode input_shift budget_clocks tiles
+  set test_mode [expr { $mode ne "func" }]
+  set base [expr { $test_mode ? max($hold_margin, $tile_hold_margin) : $hold_margin }]
+  set worst [dict create]
+  set found_paths {}
   foreach found [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                   -slack_max $limit -sort_by_slack] {
-    lappend misses [list [$found pin] [expr { 1e12 * [$found slack] }]]
+                   -slack_max $base -sort_by_slack] {
+    lappend found_paths [list [$found pin] [expr { 1e12 * [$found slack] }]]
   }
-  set kept {}
-  foreach miss $misses {
-    lassign $miss pin slack
-    set margin $hold_margin
-    if { $mode ne "func" && ![get_property $pin is_port] && [get_property [get_cells -of_objects $pin] is_macro] } {
-      set margin $tile_hold_margin
-    }
-    if { $slack < $margin } {
-      lappend kept [list $pin $slack $margin]
+  foreach found $found_paths {
+    lassign $found pin slack
+    add_hold_miss worst $pin $slack [endpoint_margin $pin]
+  }
+  set starts {}
+  if { $test_mode } {
+    foreach pin [get_pins -of_objects [get_cells $tiles] -filter "direction==output"] {
+      lappend starts [list $pin 0.0 $tile_hold_margin]
     }
   }
-  return $kept
+  foreach port [get_ports * -filter "direction==input"] {
+    set name [get_full_name $port]
+    if { $name in {clk ring_clk test_clk} } {
+      continue
+    }
+    set side [expr { [string match ring_in_* $name] ? "ring" : "core" }]
+    set shift [dict get $input_shift [dict get $budget_clocks $mode $side]]
+    if { $shift > 0 } {
+      lappend starts [list $port $shift 0.0]
+    }
+  }
+  foreach start $starts {
+    lassign $start pin shift floor
+    if { [pin_min_slack $pin] >= $base + $shift } {
+      continue
+    }
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      if { [get_property $end is_port] } {
+        continue
+      }
+      add_hold_miss worst $end [pin_min_slack $end] [expr { max($floor, [endpoint_margin $end]) + $shift }]
+    }
+  }
+  return [lsort -real -index 1 [dict values $worst]]
 }
 
 if { $session eq "func" } {
@@ -681,6 +817,13 @@ if { $session eq "func" } {
       error "unread line in $path: $line"
     }
     dict set setup $name $slack
+  }
+  # The shift of flat timing's port budget on each of the mode's budget
+  # clocks, the most of the session's corners
+  set tile_clock_registers [tile_registers]
+  set input_shift [dict create]
+  foreach clock [lsort -unique [dict values [dict get $budget_clocks $mode]]] {
+    dict set input_shift $clock [tcl::mathfunc::max {*}[lmap corner $corners { flat_budget_shift $clock $corner $tile_clock_registers }]]
   }
   unset_dont_use [get_lib_cells $delay_cells]
   set left {}
