@@ -65,6 +65,7 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 `Top with capture offsets matched`_    top     sign-off    -73.2     -1,603    -7.4 FF    --        0      5,464
 `Top with the mend round`_             top     route       +6.1      0.0       +3.3 FF    --        0      5,471
 `Top with the mend round`_             top     sign-off    +6.1      0.0       +2.7 FF    --        0      5,471
+`Top hold over the flat port budget`_  top     global rt   -94.8     -4,191    -57.4 FF   0         --     5,395
 =====================================  ======  ==========  ========  ========  =========  ========  =====  ==========
 
 .. _Tile size against RAYS: tile_synthesis_rays.rst
@@ -99,3 +100,4 @@ run                                    level   stage       WNS (ps)  TNS (ps)  h
 .. _Top with the link-end mends: top_link_ends_build.rst
 .. _Top with capture offsets matched: top_capture_offsets_build.rst
 .. _Top with the mend round: top_mend_build.rst
+.. _Top hold over the flat port budget: top_flat_budget_hold.rst

@@ -75,6 +75,18 @@ records.
   88.722 x 88.560 um (specification, "RTL freeze"). A later RTL change
   needs a reason from a report, a review finding or a failing test; the
   link-end mend (842db99) names its failing tests.
+- **Mend round changed since the layout of record, not yet run** (commit
+  600ac57; run record "Top hold over the flat port budget"): its hold
+  sessions now hold every endpoint behind an input to its margin plus the
+  amount by which flat timing's port budget starts earlier than
+  sign-off's (estimated from the tiles' register counts and latencies,
+  `build/tsu_tile/registers.txt`), and endpoints behind tile outputs in
+  `shift` and `capture` to 10 ps. `make top-gds` therefore builds a
+  layout that has not been built yet; the layout of record is the make
+  build of 884186d. The rebuild of the top from synthesis on this
+  machine repeats the layout of record's global route exactly and was in
+  its detailed route when this was written; the own flat timing misses
+  above stand until that layout is built and checked.
 - **ECO options that the layout of record does not use** stay in the make
   recipe, off or beside its `TOP_ROUTED=9_mend`: the second and third last
   rounds (`TOP_ROUTED=9_fix2`, `9_fix3`; run at 20a4cd6 and d0a6fd7), the
@@ -137,13 +149,13 @@ Murphi models need the Debian package `rumur`.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the link-end benches on Icarus Verilog (`make link-ends`), the tile flow through placement with its floorplan and scan checks, `signoff run --early` on the placed tile and the synthesized top | 24.6 min (clean clone of commit cf6aeea, environment emptied but for `PATH`, empty HOME, `SIGNOFF_JOBS=6`, machine otherwise idle): 5 passed, 0 failed, the function checks 14.5 min of it; 11.6 min on 23652f8 on an earlier machine; here the top's bench check alone took 141 to 176 s in each run, with the bench of 4d0aa17 and of cf6aeea alike |
 | `make link-ends` | the spill and fill link ends alone, four-state, on Icarus Verilog: every tile granted in turn, every fill sent and every L1 credit returned | 0.5 s |
 | `make tile-place` | tile synthesis to a placed, scan-stitched database | 4 min |
-| `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty | 46 min from synthesis (commit 40189f6), 31 of them in routing |
+| `make tile-gds tile-views` | tile clock tree, routing, timing ECO, GDS, LEF and Liberty; `make build/tsu_tile/registers.txt` counts the registers behind each tile clock pin and their mean latency, for the mend round | 46 min from synthesis (commit 40189f6), 31 of them in routing; on the present machine about 1 h 50 min (sources of 5fcb3f1), the route 41.5 min |
 | `make top-place`, `make top-grt` | top synthesis, floorplan, grid, placement, global route | 5 min at 8 threads to the placed top (commit 9f2c10e); the placement global route 3.5 min at 4 |
-| `make top-gds` | top clock tree, repair, global and detailed route, ECO, last rounds, finish, timing by mode and corner, layout picture; the default `TOP_ROUTED=9_mend` gives the layout of record (one last round, then the mend round) | from synthesis on commit 568ed84 with `TOP_CORES=8 TOP_ROUTE_CORES=14 TOP_ROUTED=9_fix`, 3 h 56 min: clock tree 11.8 min, detailed route 57.5 min, ECO 74.5 min (about 55 of them its route), last round about 72 min (its route 57 min); from the ECO on, on commit abf756e with the same settings, 2 h 23 min: ECO sessions 16.7 min, ECO route 59.7 min, last round 61 min (its route 56.2 min), finish and timing about 5 min; from the mend round on, on commit 884186d with `TOP_ROUTED=9_mend`, 1 h 24 min: mend sessions 17.1 min, its route 59.9 min, finish and timing about 6 min |
-| `make top-eco` | the timing ECO on the routed top: in func a session for slew and clock net splits (none with `TOP_ECO_CLOCK_SPLITS=0`), one for the boundary offsets and one for setup and hold, then one per test mode and corner, then a last func session for slew and hold that routes every edit and keeps untouched clock wires; then the last rounds (`flow/tsu/eco_fix.tcl`): slew and setup at SS, hold at FF in each mode, by explicit edits timed on the extraction, and a route of the touched nets alone, (`TOP_ROUTED=9_fix3` runs three rounds, `9_fix2` two, run H's recipe, and `9_fix` one); then the mend round (`flow/tsu/eco_mend.tcl`, after the first last round): column offsets, the port registers as sign-off counts them, express chains on far buffer trees, hold cells out of input paths short of setup, hold at FF in each mode, and a route of the touched nets alone | see `make top-gds`; the third last round has been run by hand only |
+| `make top-gds` | top clock tree, repair, global and detailed route, ECO, last rounds, finish, timing by mode and corner, layout picture; the default `TOP_ROUTED=9_mend` runs one last round, then the mend round; with the sources of 884186d it gave the layout of record, with the mend round of 600ac57 it has not yet run | from synthesis on commit 568ed84 with `TOP_CORES=8 TOP_ROUTE_CORES=14 TOP_ROUTED=9_fix`, 3 h 56 min: clock tree 11.8 min, detailed route 57.5 min, ECO 74.5 min (about 55 of them its route), last round about 72 min (its route 57 min); from the ECO on, on commit abf756e with the same settings, 2 h 23 min: ECO sessions 16.7 min, ECO route 59.7 min, last round 61 min (its route 56.2 min), finish and timing about 5 min; from the mend round on, on commit 884186d with `TOP_ROUTED=9_mend`, 1 h 24 min: mend sessions 17.1 min, its route 59.9 min, finish and timing about 6 min; on the present machine (sources of 5fcb3f1) the clock tree took 34.5 min and the global route 15.5 min |
+| `make top-eco` | the timing ECO on the routed top: in func a session for slew and clock net splits (none with `TOP_ECO_CLOCK_SPLITS=0`), one for the boundary offsets and one for setup and hold, then one per test mode and corner, then a last func session for slew and hold that routes every edit and keeps untouched clock wires; then the last rounds (`flow/tsu/eco_fix.tcl`): slew and setup at SS, hold at FF in each mode, by explicit edits timed on the extraction, and a route of the touched nets alone, (`TOP_ROUTED=9_fix3` runs three rounds, `9_fix2` two, run H's recipe, and `9_fix` one); then the mend round (`flow/tsu/eco_mend.tcl`, after the first last round): column offsets, the port registers as sign-off counts them, express chains on far buffer trees, hold cells out of input paths short of setup, hold at FF in each mode (endpoints behind inputs also over flat timing's earlier port budget, behind tile outputs in the test modes to 10 ps), and a route of the touched nets alone | see `make top-gds`; the third last round has been run by hand only |
 | `make handoff` | every hand-off view of both levels and their manifest, from the final databases | 5 min at 2 threads |
 | `make model` | the Murphi protocol models | 10 min |
-| `make signoff` | every level to GDS, `signoff run` and the scan-shift IR configuration on each (the tile's beside the top's build at `SIGNOFF_TILE_JOBS` cores, 4 by default, the top's scan-shift IR beside the own checks), the chain summaries, then the project's own checks; it goes on after a failed sign-off and fails at its end; `SIGNOFF_ARGS=--record` records a closing run; the default `TOP_ROUTED=9_mend` builds the layout of record | about 6 hours at `NUM_CORES=6 TOP_CORES=8 TOP_ROUTE_CORES=14` by the stage times of the make builds (not yet run whole: the closing run from a clean clone of 6f282f0 reached the top's first last round in 3 h 47 min, the tile's build taking 49 min); the tile's `signoff run` took 19.4 min at `-j 6` (1.6d), the top's 20.3 min at `-j 12` on 884186d, every check |
+| `make signoff` | every level to GDS, `signoff run` and the scan-shift IR configuration on each (the tile's beside the top's build at `SIGNOFF_TILE_JOBS` cores, 4 by default, the top's scan-shift IR beside the own checks), the chain summaries, then the project's own checks; it goes on after a failed sign-off and fails at its end; `SIGNOFF_ARGS=--record` records a closing run; the default `TOP_ROUTED=9_mend` builds the top with the mend round as it stands (see `make top-gds`) | about 6 hours at `NUM_CORES=6 TOP_CORES=8 TOP_ROUTE_CORES=14` by the stage times of the make builds (not yet run whole: the closing run from a clean clone of 6f282f0 reached the top's first last round in 3 h 47 min, the tile's build taking 49 min); the tile's `signoff run` took 19.4 min at `-j 6` (1.6d), the top's 20.3 min at `-j 12` on 884186d, every check |
 
 Every stage saves a database under `build/` and reruns only when the content
 of its inputs changes. The stamps hold the core counts and `TOP_ROUTED` too,
