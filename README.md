@@ -84,8 +84,9 @@ records.
   `shift` and `capture` to 10 ps. `make top-gds` therefore builds a
   layout that has not been built yet; the layout of record is the make
   build of 884186d. The rebuild of the top from synthesis on this
-  machine repeats the layout of record's global route exactly and was in
-  its detailed route when this was written; the own flat timing misses
+  machine repeats the global route of the make build of 568ed84, on which
+  the layout of record was built, to the tenth of a ps, and was in its
+  detailed route at commit dfd7f25; the own flat timing misses
   above stand until that layout is built and checked.
 - **ECO options that the layout of record does not use** stay in the make
   recipe, off or beside its `TOP_ROUTED=9_mend`: the second and third last
