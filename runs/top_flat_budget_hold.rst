@@ -86,6 +86,9 @@ mend's input, which is the routed last round):
    "``shift``, FF", "``shift_phase0`` 9.7 ps", "33 (46.5 ps short)", "4 (margin 19.7 ps)"
    "``capture``, FF", "``capture_phase0`` 9.7 ps", "82 (94.4 ps short)", "4 (margin 19.7 ps)"
 
+The registers that the estimate counts are those of flat timing on the
+layout of record: 53,623 on ``clk`` (7,119 in the top), 18,945 on
+phase 0 in the test modes (7,173 in the top and column 0's two tiles).
 For the endpoints listed, the timer's worst hold slack of the pin equals
 that of its worst path. The figures are of a stage before the route, the
 ECO and the last round, which add and size hold cells, so they show that
