@@ -89,8 +89,10 @@ mend's input, which is the routed last round):
 The registers that the estimate counts are those of flat timing on the
 layout of record: 53,623 on ``clk`` (7,119 in the top), 18,945 on
 phase 0 in the test modes (7,173 in the top and column 0's two tiles).
-For the endpoints listed, the timer's worst hold slack of the pin equals
-that of its worst path. The figures are of a stage before the route, the
+At the five worst endpoints of each mode, the pin's worst hold slack,
+which the search reads, equals the slack of its worst path by a path
+query (for example 7.95 ps at a spill chain stage register in
+``capture``). The figures are of a stage before the route, the
 ECO and the last round, which add and size hold cells, so they show that
 the procedures run and what they select, not what the round will add.
 
